@@ -1,0 +1,24 @@
+// Two-stage synchroniser for one level signal.
+module sync_bit (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= data_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign data_out = stage2;
+
+endmodule
