@@ -220,6 +220,9 @@ cycles from its accumulator write. Consecutive pixels are at least four cycles
 apart, so a read and a write never meet on the single port. Event 0 writes the
 pixel sums without a read.
 
+The coherent accumulator word is {Q[23:0], I[23:0]} and the phasor
+accumulator word {8'b0, Q[19:0], I[19:0]}.
+
 ``sum_tree`` drives ``read_request`` and ``read_pixel`` from registers loaded
 at the end of cycle 8 (the pixel's last issue cycle, not event 0), and the
 pixel sums with ``pixel_valid`` from registers loaded at the end of cycle 10.
