@@ -169,12 +169,15 @@ Resets
 ------
 
 Both resets are active low and both clocks must run while a reset is low.
+The compute domain's minimum covers three fabric edges after its synchroniser,
+so the fabric has taken the request change that the reset causes before the
+status holding register is loaded again.
 
 ===============  ====================  ==============================================
 Reset            Minimum low time      Synchronisation
 ===============  ====================  ==============================================
-``rst_core_n``   4 ``clk_core`` cycles  asserted and released on the second clk_core
-                                       edge after the pin changes
+``rst_core_n``   12 ``clk_core``        asserted and released on the second clk_core
+                 cycles                edge after the pin changes
 ``rst_fabric_n`` 4 ``clk_fabric``      the same on clk_fabric; the pin must rise
                  cycles                synchronously to clk_fabric, as the bus's
                                        reset does, and also resets the bus master
@@ -227,6 +230,8 @@ Output pass and the next tile's event 0        event 0's compute waits until the
                                                has read pixel 255
 Sample bank read and write                     never meet: loading and compute
                                                alternate
-Delay RAM read and write                       never meet: the table loads before any
-                                               event of its tile
+Delay RAM read and write                       meet only when a restart beat comes
+                                               while pixel 0 of an event is fetched;
+                                               the write wins, and pixel 0 is fetched
+                                               again at the next event start
 =============================================  =======================================
