@@ -132,8 +132,17 @@ module accumulate
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // Checks start once a clock edge has seen the reset, since a random start
+  // state leaves the pipelines meaningless until then.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  always @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       assert (!(read_request && pixel_valid));
       assert (!(pass_read && (read_request || pixel_valid)));
     end

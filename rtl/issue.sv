@@ -330,6 +330,15 @@ module issue
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // Checks start once a clock edge has seen the reset, since a random start
+  // state leaves the pipelines meaningless until then.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
   logic next_valid;
 
   always @(posedge clk or negedge reset_n) begin
@@ -345,7 +354,7 @@ module issue
   // Every element in exactly one bank, every grant a pending read, at most
   // one grant per bank, and no pending read left when a pixel ends.
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       if (advance) begin
         assert (next_valid);
         assert ((next_pending[0] | next_pending[1] | next_pending[2] | next_pending[3]) == 16'hFFFF);

@@ -168,8 +168,17 @@ module stream_in
   // while the pixel 0 read of the dropped event is on the delay RAM ports.
   // The write wins, and the next event start fetches pixel 0 again.
 `ifndef SYNTHESIS
+  // Checks start once a clock edge has seen the reset, since a random start
+  // state leaves the pipelines meaningless until then.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+  always @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(bank_read[b] && bank_write[b]));
       end
