@@ -214,6 +214,10 @@ Cycle  Registers loaded at the end of the cycle
 11     add and write back (the write edge)
 =====  ===========================================================
 
+Cycle 2 is not split. If placement ever makes it too long, its work and the
+first vectoring iteration are divided over two stages of at least 4.5 ns each
+and the remaining iterations are paired again, so the floor below still holds.
+
 The accumulator read for a pixel is registered by the SRAM at the end of cycle
 9 and its write at the end of cycle 11, so a pixel's last sample read is 11
 cycles from its accumulator write. Consecutive pixels are at least four cycles
