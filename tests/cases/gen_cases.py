@@ -426,6 +426,12 @@ def run_errors(rng):
     sink.add(second.beats()[:BEATS], control_a)
     sink.add(third.beats(), control_c)
     sink.checkpoint()
+
+    # Tile cut in event 10 after ten events were computed, then a whole tile.
+    # The cut tile must leave no output pass pending.
+    sink.add(first.beats()[:BEATS * 11 + 7], control_a)
+    sink.add(second.beats(), control_c)
+    sink.checkpoint()
     sink.finish()
     for beat in run.beats:
         if rng.random() < 0.01:
