@@ -78,17 +78,22 @@ so the order of the terms does not change the result.
 Pixel value
 ~~~~~~~~~~~
 
-After the 16th event each pixel's value is computed from its two sums.
+After the 16th event each pixel's value is computed from its two sums. The
+low bits that the magnitudes leave out lie far below the 16-bit result at any
+useful shift, and dropping them keeps each pair of magnitude iterations within
+one clock period.
 
-1. Magnitudes. For each sum, ``x = |I|`` and ``y = |Q|`` followed by nine
-   vectoring iterations (i = 0 to 8) with the update of the normalization
-   step. The coherent magnitude ``mc`` is the final ``x`` (25 bits unsigned)
-   and the phasor magnitude ``mp`` the final ``x`` of the phasor sum (21 bits
-   unsigned). The CORDIC gain is not removed.
-2. Mode. ``a = mode[1] ? 65536 : mc`` and ``b = mode[0] ? 524288 : mp``. Mode 0
-   gives the weighted image, mode 1 the delay-and-sum magnitude, mode 2 the
-   coherence alone and mode 3 a constant.
-3. Product. ``P = a * b``, 46 bits unsigned.
+1. Magnitudes. For the coherent sum ``x = |I| >> 6`` and ``y = |Q| >> 6``,
+   and for the phasor sum ``x = |I| >> 2`` and ``y = |Q| >> 2``, so both start
+   at or below 2\ :sup:`17`. Nine vectoring iterations (i = 0 to 8) with the
+   update of the normalization step follow, on ``x`` (19 bits unsigned) and
+   ``y`` (19 bits signed). The final ``x`` is the coherent magnitude ``mc``
+   or the phasor magnitude ``mp``. The CORDIC gain is not removed.
+2. Mode. ``a = mode[1] ? 131072 : mc`` and ``b = mode[0] ? 131072 : mp``.
+   Mode 0 gives the weighted image, mode 1 the delay-and-sum magnitude, mode 2
+   the coherence alone and mode 3 a constant. 131072 is the phasor magnitude
+   of a fully coherent pixel without the CORDIC gain.
+3. Product. ``P = a * b``, 38 bits unsigned.
 4. Scaling. With ``shift`` = 0 the result is ``P``. Otherwise it is
    ``(P + 2^(shift-1)) >> shift``, which rounds to nearest with ties away from
    zero.

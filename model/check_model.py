@@ -55,8 +55,8 @@ def round_half_away(numerator, denominator):
 
 
 def expected_pixel(coherent_mag, phase_mag, mode, shift):
-    a = 65536 if mode & 2 else coherent_mag
-    b = 524288 if mode & 1 else phase_mag
+    a = 131072 if mode & 2 else coherent_mag
+    b = 131072 if mode & 1 else phase_mag
     return min(65535, round_half_away(a * b, 2 ** shift))
 
 
@@ -138,6 +138,10 @@ def most_negative_sample(model):
 
 
 # PIXEL VALUE
+def dropped_magnitude(model, i, q, drop):
+    return model.magnitude(abs(i) >> drop, abs(q) >> drop, 9)
+
+
 @check
 def magnitude_hand_traced(model):
     # (1, 0): x = 1 after iteration 0, then y stays -1 and -1 >> i = -1 adds 1 per iteration.
@@ -168,17 +172,19 @@ def magnitude_bound(model):
 
 @check
 def rounding_ties_away(model):
-    # magnitude(1, 0) is 9, so mode 1 gives P = 9 * 2^19 and mode 2 gives P = 9 * 2^16.
+    # A coherent 64 and a phasor 4 both fold to 1 and give magnitude 9, so
+    # modes 1 and 2 give P = 9 * 2^17.
     cases = [
-        ((1, 0, 0, 0, 1, 20), 5),   # 4.5
-        ((1, 0, 0, 0, 1, 21), 2),   # 2.25
-        ((1, 0, 0, 0, 1, 22), 1),   # 1.125
-        ((1, 0, 0, 0, 1, 23), 1),   # 0.5625
-        ((1, 0, 0, 0, 1, 24), 0),   # 0.28
-        ((0, 0, 1, 0, 2, 17), 5),   # 4.5
-        ((0, 0, 1, 0, 2, 18), 2),   # 2.25
-        ((0, 0, 1, 0, 2, 16), 9),
-        ((0, 1, 0, 1, 0, 0), 1),
+        ((64, 0, 0, 0, 1, 18), 5),   # 4.5
+        ((64, 0, 0, 0, 1, 19), 2),   # 2.25
+        ((64, 0, 0, 0, 1, 20), 1),   # 1.125
+        ((64, 0, 0, 0, 1, 21), 1),   # 0.5625
+        ((64, 0, 0, 0, 1, 22), 0),   # 0.28
+        ((0, 0, 4, 0, 2, 18), 5),    # 4.5
+        ((0, 0, 4, 0, 2, 19), 2),    # 2.25
+        ((0, 0, 4, 0, 2, 17), 9),
+        ((0, 64, 0, 4, 0, 0), 1),
+        ((63, -63, 3, -3, 0, 0), 0), # below one unit after the drop
         ((0, 0, 0, 0, 0, 0), 0),
     ]
     failures = [f"{args} -> {model.pixel_value(*args)}, expected {value}"
@@ -195,7 +201,8 @@ def rounding_random(model):
                 rng.randrange(-2 ** 19, 2 ** 19), rng.randrange(-2 ** 19, 2 ** 19))
         mode = rng.randrange(4)
         shift = rng.randrange(32)
-        expected = expected_pixel(model.magnitude(sums[0], sums[1], 9), model.magnitude(sums[2], sums[3], 9), mode, shift)
+        expected = expected_pixel(dropped_magnitude(model, sums[0], sums[1], 6),
+                                  dropped_magnitude(model, sums[2], sums[3], 2), mode, shift)
         if model.pixel_value(*sums, mode, shift) != expected:
             failures += 1
     return failures == 0, f"3000 random sums against exact rounding, {failures} mismatches"
@@ -206,15 +213,15 @@ def saturation(model):
     cases = [
         ((2 ** 23 - 1, 2 ** 23 - 1, 2 ** 19 - 1, 2 ** 19 - 1, 0, 0), 65535),
         ((-2 ** 23, -2 ** 23, -2 ** 19, -2 ** 19, 0, 31), None),
-        ((1, 0, 0, 0, 1, 0), 65535),
-        ((0, 0, 0, 0, 3, 19), 65535),
-        ((0, 0, 0, 0, 3, 20), 32768),
+        ((64, 0, 0, 0, 1, 0), 65535),
+        ((0, 0, 0, 0, 3, 18), 65535),
+        ((0, 0, 0, 0, 3, 19), 32768),
     ]
     failures = []
     for args, value in cases:
         result = model.pixel_value(*args)
         if value is None:
-            # P < 2^46 and 2^46 >> 31 is 32768, so shift 31 never saturates
+            # P < 2^38 and 2^38 >> 31 is 128, so shift 31 never saturates
             if not 0 <= result < 65535:
                 failures.append(f"{args} -> {result}")
         elif result != value:
@@ -227,7 +234,7 @@ def mode3_constant(model):
     rng = random.Random(14)
     failures = []
     for shift in range(32):
-        expected = 65535 if shift <= 19 else 2 ** (35 - shift)
+        expected = 65535 if shift <= 18 else 2 ** (34 - shift)
         for _ in range(4):
             sums = (rng.randrange(-2 ** 23, 2 ** 23), rng.randrange(-2 ** 23, 2 ** 23),
                     rng.randrange(-2 ** 19, 2 ** 19), rng.randrange(-2 ** 19, 2 ** 19))
@@ -251,9 +258,9 @@ def extreme_tiles(model):
         expected = (256 * sample[0], 256 * sample[1], 256 * phasor[0], 256 * phasor[1])
         widths_ok = fits_signed(expected[0], 24) and fits_signed(expected[1], 24) \
             and fits_signed(expected[2], 20) and fits_signed(expected[3], 20)
-        coherent_mag = model.magnitude(expected[0], expected[1], 9)
-        phase_mag = model.magnitude(expected[2], expected[3], 9)
-        mags_ok = coherent_mag < 2 ** 25 and phase_mag < 2 ** 21
+        coherent_mag = dropped_magnitude(model, expected[0], expected[1], 6)
+        phase_mag = dropped_magnitude(model, expected[2], expected[3], 2)
+        mags_ok = coherent_mag < 2 ** 19 and phase_mag < 2 ** 19
         value = 0 if sample == (0, 0) else 65535
         ok = widths_ok and mags_ok and all(pixel == expected for pixel in sums) and values == [value] * 256
         passed = passed and ok

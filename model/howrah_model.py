@@ -18,11 +18,13 @@ PHASOR_LIMIT = 2047
 COHERENT_BITS = 24
 PHASE_SUM_BITS = 20
 MAGNITUDE_ITERATIONS = 9
-COHERENT_MAG_BITS = 25
-PHASE_MAG_BITS = 21
-PRODUCT_BITS = 46
-COHERENT_UNIT = 1 << 16
-PHASE_UNIT = 1 << 19
+COHERENT_DROP = 6
+PHASE_DROP = 2
+COHERENT_MAG_BITS = 19
+PHASE_MAG_BITS = 19
+PRODUCT_BITS = 38
+COHERENT_UNIT = 1 << 17
+PHASE_UNIT = 1 << 17
 PIXEL_MAX = 65535
 MODE_BITS = 2
 SHIFT_BITS = 5
@@ -162,7 +164,9 @@ def magnitude(i, q, iterations=MAGNITUDE_ITERATIONS):
     return magnitude_trace(i, q, iterations)[-1][0]
 
 
-def _checked_magnitude(i, q, bits, what):
+def _checked_magnitude(i, q, drop, bits, what):
+    i = (-i if i < 0 else i) >> drop
+    q = (-q if q < 0 else q) >> drop
     steps = magnitude_trace(i, q)
     for x, y in steps:
         _require_unsigned(x, bits, what + " x")
@@ -180,8 +184,8 @@ def pixel_detail(coherent_i, coherent_q, phase_i, phase_q, mode, shift):
     _require_unsigned(shift, SHIFT_BITS, "shift")
 
     # The specification gives no width for y, so y is held to the width of x (plus its sign).
-    coherent_mag = _checked_magnitude(coherent_i, coherent_q, COHERENT_MAG_BITS, "coherent magnitude")
-    phase_mag = _checked_magnitude(phase_i, phase_q, PHASE_MAG_BITS, "phasor magnitude")
+    coherent_mag = _checked_magnitude(coherent_i, coherent_q, COHERENT_DROP, COHERENT_MAG_BITS, "coherent magnitude")
+    phase_mag = _checked_magnitude(phase_i, phase_q, PHASE_DROP, PHASE_MAG_BITS, "phasor magnitude")
 
     a = COHERENT_UNIT if mode & 2 else coherent_mag
     b = PHASE_UNIT if mode & 1 else phase_mag

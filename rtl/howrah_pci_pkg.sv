@@ -18,8 +18,8 @@ package howrah_pci_pkg;
   // ACCUMULATOR WIDTHS
   localparam int COHERENT_WIDTH = 24;
   localparam int PHASE_SUM_WIDTH = 20;
-  localparam int COHERENT_MAG_WIDTH = 25;
-  localparam int PHASE_MAG_WIDTH = 21;
+  localparam int COHERENT_MAG_WIDTH = 19;
+  localparam int PHASE_MAG_WIDTH = 19;
 
   // NORMALIZATION CORDIC
   localparam int VECTOR_ITERATIONS = 10;
@@ -29,8 +29,10 @@ package howrah_pci_pkg;
 
   // MAGNITUDE CORDIC
   localparam int MAGNITUDE_ITERATIONS = 9;
-  localparam int COHERENT_UNIT = 1 << 16; // stands in for the coherent magnitude when mode[1] is set
-  localparam int PHASE_UNIT = 1 << 19;    // stands in for the phasor magnitude when mode[0] is set
+  localparam int COHERENT_DROP = 6;       // low bits of the coherent sums left out of the magnitude
+  localparam int PHASE_DROP = 2;          // low bits of the phasor sums left out of the magnitude
+  localparam int COHERENT_UNIT = 1 << 17; // stands in for the coherent magnitude when mode[1] is set
+  localparam int PHASE_UNIT = 1 << 17;    // stands in for the phasor magnitude when mode[0] is set
 
   // CONTROL WORD
   localparam int MODE_WIDTH = 2;

@@ -1,0 +1,13 @@
+source $::env(CONSTRAINTS_DIR)/func.sdc
+
+# SCAN CONTROLS
+# The flow repairs both modes in one session, so it leaves the scan controls
+# free: the stitch then gets hold repair and the reset bypass gets buffering.
+# Sign-off holds them by case analysis in each mode's own file.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# The flow times the scan controls like the sample stream, so that their
+# trees are buffered within a compute cycle.
+set_input_delay {*}[at_mean_arrival clk_core] -max 3.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {scan_en test_mode}]

@@ -1,0 +1,73 @@
+export DESIGN_NAME = howrah_pci
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+
+# MACROS
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# CORNERS
+# Synthesis maps against the slow corner, where the 7.5 ns period is signed off.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/howrah_pci_pkg.sv \
+                       $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Sized at 54% from the synthesized netlist after scan replacement, which
+# holds 1,110,300 um2 of cells and SRAMs and so needs 2,056,000 um2 of core.
+# At two to one that is 2029.44 x 1013.04 um (4228 sites by 268 rows), and
+# with a margin of 21 sites and 3 rows the die is 2049.60 x 1035.72 um.
+export DIE_AREA = 0 0 2049.60 1035.72
+export CORE_AREA = 10.08 11.34 2039.52 1024.38
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Keep-out around every SRAM, in um
+export MACRO_HALO = 10
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export PLACE_PINS_ARGS = -exclude bottom:*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export SCAN_CHAINS = 4
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree, leaves included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+
+# Decap cells break Metal1 spacing once routed, so fill uses plain fillers.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
