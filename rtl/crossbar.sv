@@ -26,13 +26,13 @@ module crossbar
 
   // ADDRESS CYCLE
   // Loaded at the edge at which the banks register their read addresses.
-  logic [BANKS-1:0]      capture_enable;
-  logic [LANES-1:0][1:0] select_delay;
-  logic [LANES-1:0]      valid_delay;
-  logic                  last_delay;
-  logic [7:0]            pixel_delay;
-  logic                  event0_delay;
-  logic                  event15_delay;
+  logic [BANKS-1:0]            capture_enable;
+  logic [LANES-1:0][BANKS-1:0] select_delay;     // one-hot bank of each lane
+  logic [LANES-1:0]            valid_delay;
+  logic                        last_delay;
+  logic [7:0]                  pixel_delay;
+  logic                        event0_delay;
+  logic                        event15_delay;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -51,8 +51,10 @@ module crossbar
   end
 
   always_ff @(posedge clk) begin
-    select_delay <= lane_select;
-    pixel_delay  <= pixel_index;
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_delay[lane] <= BANKS'(1) << lane_select[lane];
+    end
+    pixel_delay <= pixel_index;
   end
 
   // BANK CAPTURE
@@ -97,8 +99,9 @@ module crossbar
   end
 
   // LANE SELECT
-  // The select registers hold one-hot bank flags, so that each flag drives
-  // one gate per sample bit, and each copy steers one slice of the sample.
+  // The select registers hold one-hot bank flags, decoded ahead of the
+  // first stage, so that each flag drives one gate per sample bit. Each copy
+  // of the second stage steers one slice of the sample.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_copy
       logic [BANKS-1:0]        select;
@@ -107,7 +110,7 @@ module crossbar
 
       (* keep *)
       always_ff @(posedge clk) begin
-        select <= BANKS'(1) << select_delay[lane];
+        select <= select_delay[lane];
       end
 
       for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

@@ -358,7 +358,7 @@ module norm_lane
   // Stage k rotates by directions 2k and 2k + 1 in sample cycle k + 4. The
   // first iteration inverts its operand under the first direction, and the
   // second computes both sums and selects one by the second direction at the
-  // register inputs, so that each dir copy drives one gate per bit.
+  // register inputs, so that a dir copy drives one or two gates per bit.
   for (genvar k = 0; k < STAGES; k++) begin : g_rotate
     localparam int FIRST = 2 * k;
     localparam int SECOND = 2 * k + 1;
