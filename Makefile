@@ -20,7 +20,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
 MODES = func shift flow
 
 .PHONY: synth floorplan place cts route finish global-place ci-flow ci \
-        check-floorplan check-constraints clean-flow
+        check-floorplan check-constraints clean-flow flow eco signoff signoff-run
 
 # FLOW STAGES
 synth floorplan place cts route finish:
@@ -28,6 +28,35 @@ synth floorplan place cts route finish:
 
 global-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+# ECO
+# A scripted repair of the routed database. It writes the fill stage of a
+# variant of its own, whose final report and GDS steps then finish it.
+ECO_TAIL = ihp-sg13g2/howrah_pci/eco
+ECO_RESULTS = $(FLOW_BUILD)/results/$(ECO_TAIL)
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_VARIANT=eco \
+  WORK_HOME=$(FLOW_BUILD) \
+  OBJECTS_DIR=$(FLOW_BUILD)/objects/$(ECO_TAIL) \
+  RESULTS_DIR=$(ECO_RESULTS) \
+  LOG_DIR=$(FLOW_BUILD)/logs/$(ECO_TAIL) \
+  REPORTS_DIR=$(FLOW_BUILD)/reports/$(ECO_TAIL) \
+  ECO_SOURCE=$(RESULTS) \
+  NUM_CORES=$(NUM_CORES)
+
+eco:
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_ECO) do-6_report do-gds
+
+# Whole build to the final GDS, with the RTL it started from
+flow:
+	mkdir -p $(FLOW_BUILD)
+	{ git rev-parse HEAD; git diff --stat HEAD -- rtl; md5sum rtl/*.sv; } > $(FLOW_BUILD)/rtl_state.txt
+	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 
 # CHECKS
 check-floorplan:
@@ -46,8 +75,28 @@ ci-flow: global-place
 	$(MAKE) --no-print-directory check-floorplan
 
 ci: ci-flow
-	signoff run signoff/howrah_pci.toml --only lock,design,bench
-	signoff run signoff/howrah_pci.toml --early $(PLACED)
+	python3 model/check_model.py
+	signoff run signoff/howrah_pci.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/howrah_pci.toml --early $(PLACED) --out build/signoff/early
+
+# SIGN-OFF
+# The project's own checks, judged on the final database. Scripts added later
+# join this list.
+SIGNOFF_CHECKS = check-floorplan check-constraints
+
+# Every step runs, and the target fails if any of them failed.
+signoff-run:
+	@status=0; \
+	signoff run -j $(NUM_CORES) signoff/howrah_pci.toml --out build/signoff/howrah_pci || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PLACED=$(FINAL_ODB) || status=1; \
+	done; \
+	exit $$status
+
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory flow
+	$(MAKE) --no-print-directory signoff-run
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

@@ -16,6 +16,7 @@
     "rtl/norm_lane.sv",
     "rtl/sum_tree.sv",
     "rtl/accumulate.sv",
+    "rtl/magnitude_step.sv",
     "rtl/output_stage.sv",
     "rtl/cdc.sv",
     "rtl/ahb_regs.sv",

@@ -11,3 +11,8 @@ unset_case_analysis [get_ports test_mode]
 # trees are buffered within a compute cycle.
 set_input_delay {*}[at_mean_arrival clk_core] -max 3.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {scan_en test_mode}]
+
+# test_mode is constant in every mode and is left free here only so that the
+# reset bypass gets buffered. Its paths into the bus outputs exist only through
+# that bypass, which no mode uses while the bus runs.
+set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]

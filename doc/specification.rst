@@ -250,11 +250,14 @@ accumulator registers the read address to the ``m_axis`` registers:
 Cycle  Registers loaded at the end of the cycle
 =====  =========================================================
 1      accumulator words captured
-2      fold and magnitude iteration 0
-3-6    magnitude iterations 1 to 8, two per stage
-7      partial products and their carry-save tree, with the
-       rounding constant
-8      final add, shift, saturation and the ``m_axis`` registers
+2      fold with the low bits dropped, magnitude iteration 0
+3-5    magnitude iterations 1 to 6, two per stage
+6      iterations 7 and 8 (x only), mode constants into the
+       product factors
+7      Booth rows and carry-save tree with the rounding
+       constant, and the add of the low 20 product bits
+8      add of the upper 18 bits, shift, saturation and the
+       ``m_axis`` registers
 =====  =========================================================
 
 The stage uses ``pass_mode`` and ``pass_shift`` from ``core_ctrl`` and the

@@ -61,13 +61,30 @@ export SCAN_CHAINS = 4
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# The flow unsets SDC_FILE after synthesis, so the tree's own stage reads the
+# constraints under this name.
+export FLOW_SDC = $(CONSTRAINTS_DIR)/flow.sdc
+
+# SRAM clock pins lead the registers' mean arrival by this much at the slow
+# corner, in ns, which gives the read data room and eases SRAM input hold.
+export SRAM_CLOCK_ADVANCE = 0.7
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# Repair and antenna diodes after global routing come from the hook, which
+# routes the design again in full once the repair is done.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Decap cells break Metal1 spacing once routed, so fill uses plain fillers.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

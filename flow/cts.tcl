@@ -1,9 +1,151 @@
+source $::env(FLOW_SCRIPTS)/design_query.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # Budgets count from the registers' mean clock arrival, which exists only now,
 # so the constraints are read again before timing repair.
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/flow.sdc
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Clock arrival of a pin at one corner, in ns
+proc arrival {pin corner} {
+  set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise]
+  return [expr {[dict get $found clk_core $corner] * 1e9}]
+}
+
+proc place_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# SRAM CLOCK BRANCH
+# A root buffer at the clk_core port feeds a trunk along the middle of the
+# core, with one buffer at each SRAM column, and each SRAM gets a leaf buffer
+# of its own just outside its keep-out, on the side its pins face.
+set port_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+set columns [dict create]
+foreach inst $srams {
+  set box [[$inst findITerm A_CLK] getBBox]
+  dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $inst
+}
+
+set root_x [expr {max([$core xMin], min([$core xMax], [$port_box xMin]))}]
+set root_y [expr {max([$core yMin], min([$core yMax], [$port_box yMin]))}]
+set root [place_cell sg13g2_buf_16 clk_core_sram_root $root_x $root_y]
+[$root findITerm A] connect $port_net
+set feed [clock_net clk_core_sram_trunk_0]
+[$root findITerm X] connect $feed
+
+set leaves [dict create]
+set column_index 0
+foreach x [lsort -integer [dict keys $columns]] {
+  incr column_index
+  set trunk [place_cell sg13g2_buf_16 clk_core_sram_trunk_$column_index $x $middle]
+  [$trunk findITerm A] connect $feed
+  set feed [clock_net clk_core_sram_trunk_$column_index]
+  [$trunk findITerm X] connect $feed
+  foreach inst [dict get $columns $x] {
+    set box [[$inst findITerm A_CLK] getBBox]
+    set y [expr {[$box yMin] > $middle ? [$box yMin] - $halo - 2 * $row_height : [$box yMax] + $halo + $row_height}]
+    set name [string map {\\ {} . _ [ _ ] _} [plain_name $inst]]
+    set leaf [place_cell sg13g2_buf_8 clk_core_sram_leaf_$name $x $y]
+    [$leaf findITerm A] connect $feed
+    set net [clock_net clk_core_sram_$name]
+    [$leaf findITerm X] connect $net
+    [$inst findITerm A_CLK] connect $net
+    dict set leaves $inst $leaf
+  }
+}
+estimate_parasitics -placement
+
+# SRAM CLOCK ADVANCE
+# Each SRAM is brought to the same arrival, SRAM_CLOCK_ADVANCE ahead of the
+# registers' mean at the slow corner, by delay cells in front of its leaf
+# buffer. The guesses of each cell's delay are replaced by what it gave.
+lassign [::clock_arrival::measure clk_core] name pins means
+set target [expr {[dict get $means $corner] * 1e9 - $::env(SRAM_CLOCK_ADVANCE)}]
+set delays [dict create sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.12]
+set added 0
+foreach inst $srams {
+  set pin [$inst findITerm A_CLK]
+  set leaf [dict get $leaves $inst]
+  lassign [$leaf getLocation] x y
+  for {set step 0} {$step < 16} {incr step} {
+    set before [arrival $pin $corner]
+    set late [expr {$target - $before}]
+    set cell ""
+    dict for {candidate delay} $delays {
+      if {$cell eq "" && $delay <= $late + 0.03} {
+        set cell $candidate
+      }
+    }
+    if {$cell eq ""} break
+    set delay [place_cell $cell clk_core_sram_delay_$added $x $y]
+    set net [clock_net clk_core_sram_delay_$added]
+    [$delay findITerm A] connect [[$leaf findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+    [$delay findITerm X] connect $net
+    estimate_parasitics -placement
+    dict set delays $cell [expr {[arrival $pin $corner] - $before}]
+    incr added
+  }
+}
+puts "SRAM clock delay cells: $added"
+
+# CLOCK ARRIVAL REPORT
+set report [open $::env(REPORTS_DIR)/4_clock_arrival.rpt w]
+foreach clock {clk_core clk_fabric} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times [dict create]
+  dict for {pin corners} $pins {
+    dict for {at time} $corners {
+      dict lappend times $at [expr {$time * 1e9}]
+    }
+  }
+  dict for {at values} $times {
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $report [format "%-10s %-5s %4d registers  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns" \
+      $clock $at [llength $values] $low [expr {[dict get $means $at] * 1e9}] $high [expr {$high - $low}]]
+  }
+}
+lassign [::clock_arrival::measure clk_core] name pins means
+foreach inst $srams {
+  set line [format "%-40s" [plain_name $inst]/A_CLK]
+  dict for {at mean} $means {
+    set time [arrival [$inst findITerm A_CLK] $at]
+    append line [format "  %s %.3f ns (%.3f before the registers)" $at $time [expr {$mean * 1e9 - $time}]]
+  }
+  puts $report $line
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/4_clock_arrival.rpt]
 
 # TIMING REPAIR
 repair_timing_helper

@@ -1,4 +1,8 @@
 // Output pass: accumulator reads, magnitudes, product, scaling and the pixel stream.
+
+// The unit is mapped on its own, so that area recovery in synthesis works
+// against the unit's own critical path and not the longest path of the block.
+(* keep_hierarchy *)
 module output_stage
   import howrah_pci_pkg::*;
 (
@@ -20,12 +24,27 @@ module output_stage
   output logic                   m_axis_tlast
 );
 
+  localparam int WIDTH = COHERENT_MAG_WIDTH;           // x and y of both magnitudes
   localparam int PRODUCT_WIDTH = COHERENT_MAG_WIDTH + PHASE_MAG_WIDTH;
-  localparam int DIGITS = PHASE_MAG_WIDTH / 2 + 1;   // radix-4 Booth digits of the phasor factor
+  localparam int DIGITS = PHASE_MAG_WIDTH / 2 + 1;     // radix-4 Booth digits of the phasor factor
+  localparam int ROW_WIDTH = COHERENT_MAG_WIDTH + 2;   // a Booth row with its inverted sign
+  localparam int ROWS = DIGITS + 1;                    // Booth rows and the offset row
+  localparam int STEPS = (MAGNITUDE_ITERATIONS - 1) / 2;
+  localparam int LOW_WIDTH = 20;                       // product bits added in the tree stage
 
-  // Row k carries its sign inverted at bit 26 + 2k. The offset takes off the
-  // 2^(26+2k) that this adds to every row, so no row needs sign extension.
-  localparam logic [PRODUCT_WIDTH-1:0] BOOTH_OFFSET = -(PRODUCT_WIDTH'(20'h55555) << 26);
+  // Row k carries its sign inverted at bit ROW_WIDTH - 1 + 2k. The offset
+  // takes off the 2^(ROW_WIDTH-1+2k) that this adds to every signed row, so
+  // no row needs sign extension. The top digit is never negative.
+  function automatic logic [PRODUCT_WIDTH-1:0] booth_offset();
+    logic [PRODUCT_WIDTH-1:0] offset;
+    offset = '0;
+    for (int digit = 0; digit < DIGITS - 1; digit++) begin
+      offset = offset - (PRODUCT_WIDTH'(1) << (ROW_WIDTH - 1 + 2 * digit));
+    end
+    return offset;
+  endfunction
+
+  localparam logic [PRODUCT_WIDTH-1:0] BOOTH_OFFSET = booth_offset();
 
   // PASS READ SEQUENCE
   always_ff @(posedge clk or negedge reset_n) begin
@@ -86,109 +105,95 @@ module output_stage
   );
 
   // MAGNITUDES
-  // Channel 0 is the coherent sum, channel 1 the phasor sum. The y registers
-  // hold y without its sign bit, because the dir copies carry that bit.
-  logic [COHERENT_MAG_WIDTH-1:0] coherent_magnitude;
-  logic [PHASE_MAG_WIDTH-1:0]    phase_magnitude;
+  // Channel 0 is the coherent sum, channel 1 the phasor sum.
+  logic [WIDTH-1:0] coherent_magnitude;
+  logic [WIDTH-1:0] phase_magnitude;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_magnitude
-    localparam int WIDTH = channel == 0 ? COHERENT_MAG_WIDTH : PHASE_MAG_WIDTH;
+    localparam int SUM_WIDTH = channel == 0 ? COHERENT_WIDTH : PHASE_SUM_WIDTH;
+    localparam int DROP = channel == 0 ? COHERENT_DROP : PHASE_DROP;
+    localparam int FOLD_WIDTH = SUM_WIDTH - DROP;
 
-    logic [47:0]      word;
-    logic [WIDTH-2:0] sum_i;
-    logic [WIDTH-2:0] sum_q;
-    logic [WIDTH-1:0] next_x [5];
-    logic [WIDTH-1:0] next_y [5];
+    logic [47:0]          word;
+    logic [SUM_WIDTH-1:0] sum_i;
+    logic [SUM_WIDTH-1:0] sum_q;
+    logic [WIDTH-1:0]     next_x [STEPS+1];
+    logic [WIDTH-1:0]     next_y [STEPS];
 
     assign word = channel == 0 ? coherent_rdata : phase_rdata;
 
     // Capture
     always_ff @(posedge datapath_clk) begin
-      sum_i <= word[WIDTH-2:0];
-      sum_q <= word[2*WIDTH-3:WIDTH-1];
+      sum_i <= word[SUM_WIDTH-1:0];
+      sum_q <= word[2*SUM_WIDTH-1:SUM_WIDTH];
     end
 
-    // Fold and iteration 0, whose direction is always up
-    logic [WIDTH-2:0] fold_i;
-    logic [WIDTH-2:0] fold_q;
+    // Fold and iteration 0
+    // A negative sum folds to (~sum >> DROP) plus one exactly when its
+    // dropped bits are all zero. Iteration 0 always turns up, because the
+    // folded y is never negative, so x = fold_i + fold_q and y = fold_q -
+    // fold_i, and each increment joins the adder as a carry.
+    logic                  negative_i;
+    logic                  negative_q;
+    logic [FOLD_WIDTH-1:0] inverted_i;
+    logic [FOLD_WIDTH-1:0] inverted_q;
+    logic                  carry_i;
+    logic                  carry_q;
+    logic [WIDTH-1:0]      half_x;
+    logic [WIDTH-1:0]      half_y;
+    logic [WIDTH-1:0]      carry_x;
+    logic [WIDTH-1:0]      carry_y;
+    logic [WIDTH:0]        x_sum;
+    logic [WIDTH:0]        y_sum;
 
-    assign fold_i = sum_i[WIDTH-2] ? -sum_i : sum_i;
-    assign fold_q = sum_q[WIDTH-2] ? -sum_q : sum_q;
-    assign next_x[0] = {1'b0, fold_i} + {1'b0, fold_q};
-    assign next_y[0] = {1'b0, fold_q} - {1'b0, fold_i};
+    assign negative_i = sum_i[SUM_WIDTH-1];
+    assign negative_q = sum_q[SUM_WIDTH-1];
+    assign inverted_i = sum_i[SUM_WIDTH-1:DROP] ^ {FOLD_WIDTH{negative_i}};
+    assign inverted_q = sum_q[SUM_WIDTH-1:DROP] ^ {FOLD_WIDTH{negative_q}};
+    assign carry_i = negative_i && sum_i[DROP-1:0] == '0;
+    assign carry_q = negative_q && sum_q[DROP-1:0] == '0;
+
+    // fold_i + fold_q = inverted_i + inverted_q + carry_i + carry_q
+    assign half_x = WIDTH'(inverted_i) ^ WIDTH'(inverted_q) ^ WIDTH'(carry_i);
+    assign carry_x = {WIDTH'(inverted_i) & WIDTH'(inverted_q) | WIDTH'(carry_i) & (WIDTH'(inverted_i) ^ WIDTH'(inverted_q))} << 1;
+    assign x_sum = {half_x, 1'b1} + {carry_x, carry_q};
+    assign next_x[0] = x_sum[WIDTH:1];
+
+    // fold_q - fold_i = inverted_q + ~inverted_i + carry_q + !carry_i
+    logic [WIDTH-1:0] minus_i;
+
+    assign minus_i = ~WIDTH'(inverted_i);
+    assign half_y = WIDTH'(inverted_q) ^ minus_i ^ WIDTH'(!carry_i);
+    assign carry_y = {WIDTH'(inverted_q) & minus_i | WIDTH'(!carry_i) & (WIDTH'(inverted_q) ^ minus_i)} << 1;
+    assign y_sum = {half_y, 1'b1} + {carry_y, carry_q};
+    assign next_y[0] = y_sum[WIDTH:1];
 
     // Iterations 1 to 8, two per stage
-    for (genvar step = 0; step < 4; step++) begin : g_step
-      localparam int FIRST = 2 * step + 1;
-      localparam int SECOND = 2 * step + 2;
-      localparam logic [WIDTH-2:0] FIRST_MASK = {(WIDTH-1){1'b1}} >> FIRST;
-      localparam logic [WIDTH-2:0] SECOND_MASK = {(WIDTH-1){1'b1}} >> SECOND;
+    for (genvar step = 0; step < STEPS; step++) begin : g_step
+      localparam bit LAST = step == STEPS - 1;
 
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-2:0] y;
-      logic [WIDTH-1:0] steer;
+      logic [(LAST ? WIDTH : 2 * WIDTH)-1:0] state;
 
-      always_ff @(posedge datapath_clk) begin
-        x <= next_x[step];
-        y <= next_y[step][WIDTH-2:0];
+      magnitude_step #(
+        .WIDTH (WIDTH),
+        .FIRST (2 * step + 1),
+        .LAST  (LAST)
+      ) u_step (
+        .clk       (datapath_clk),
+        .state_in  ({next_y[step], next_x[step]}),
+        .state_out (state)
+      );
+
+      assign next_x[step+1] = state[WIDTH-1:0];
+
+      if (!LAST) begin : g_y
+        assign next_y[step+1] = state[2*WIDTH-1:WIDTH];
       end
-
-      // One dir copy steers one bit of both adders, because the mapped adder
-      // loads each steering input up to six times. The keep attribute stops
-      // synthesis from merging the copies, which share their input. The top
-      // bit uses the copy below it, since its sum needs no steering.
-      for (genvar copy = 0; copy < WIDTH - 1; copy++) begin : g_copy
-        logic dir;
-
-        (* keep *)
-        always_ff @(posedge datapath_clk) dir <= !next_y[step][WIDTH-1];
-      end
-
-      for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_steer
-        localparam int COPY = bit_index < WIDTH - 1 ? bit_index : WIDTH - 2;
-        assign steer[bit_index] = g_copy[COPY].dir;
-      end
-
-      // First iteration, steered bit by bit from the dir copies. Both addends
-      // carry the negation as a carry into an extra low bit.
-      logic [WIDTH-1:0] first_x_addend;
-      logic [WIDTH-1:0] first_y_addend;
-      logic [WIDTH:0]   first_x_sum;
-      logic [WIDTH:0]   first_y_sum;
-      logic [WIDTH-1:0] middle_x;
-      logic [WIDTH-1:0] middle_y;
-
-      assign first_x_addend = {1'b0, (y >> FIRST) ^ (~steer[WIDTH-2:0] & FIRST_MASK)};
-      assign first_y_addend = (x >> FIRST) ^ steer;
-      assign first_x_sum = {x, 1'b1} + {first_x_addend, !steer[0]};
-      assign first_y_sum = {!steer[WIDTH-1], y, 1'b1} + {first_y_addend, steer[0]};
-      assign middle_x = first_x_sum[WIDTH:1];
-      assign middle_y = first_y_sum[WIDTH:1];
-
-      // Second iteration. Both directions are added at once and the sign of
-      // middle_y picks one, which keeps that sign's fanout off the adders.
-      logic             middle_up;
-      logic [WIDTH-2:0] middle_y_shifted;
-      logic [WIDTH-1:0] middle_x_shifted;
-      logic [WIDTH-1:0] up_x;
-      logic [WIDTH-1:0] up_y;
-      logic [WIDTH:0]   down_x_sum;
-      logic [WIDTH-1:0] down_y;
-
-      assign middle_up = !middle_y[WIDTH-1];
-      assign middle_y_shifted = middle_y[WIDTH-2:0] >> SECOND;
-      assign middle_x_shifted = middle_x >> SECOND;
-      assign up_x = middle_x + {1'b0, middle_y_shifted};
-      assign up_y = middle_y - middle_x_shifted;
-      assign down_x_sum = {middle_x, 1'b1} + {1'b0, ~middle_y_shifted & SECOND_MASK, 1'b1};
-      assign down_y = middle_y + middle_x_shifted;
-      assign next_x[step+1] = middle_up ? up_x : down_x_sum[WIDTH:1];
-      assign next_y[step+1] = middle_up ? up_y : down_y;
     end
   end
 
-  assign coherent_magnitude = g_magnitude[0].next_x[4];
-  assign phase_magnitude = g_magnitude[1].next_x[4];
+  assign coherent_magnitude = g_magnitude[0].next_x[STEPS];
+  assign phase_magnitude = g_magnitude[1].next_x[STEPS];
 
   // PRODUCT FACTORS
   logic [COHERENT_MAG_WIDTH-1:0] factor_a;
@@ -203,18 +208,18 @@ module output_stage
   // Digit k looks at bits 2k+1, 2k and 2k-1 of factor_b. Row k holds the
   // selected multiple, inverted when negative, and the negation carry of
   // digit k-1 in the two free bits below it.
-  logic [2*DIGITS+1:0]      booth_bits;
-  logic [PRODUCT_WIDTH-1:0] rows [DIGITS+1];
+  logic [2*DIGITS:0]        booth_bits;
+  logic [PRODUCT_WIDTH-1:0] rows [ROWS];
   logic [DIGITS-1:0]        negative;
 
-  assign booth_bits = {{(2*DIGITS+1-PHASE_MAG_WIDTH){1'b0}}, factor_b, 1'b0};
+  assign booth_bits = {{(2*DIGITS-PHASE_MAG_WIDTH){1'b0}}, factor_b, 1'b0};
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
     logic [2:0]                  bits;
     logic                        one;
     logic                        two;
     logic [COHERENT_MAG_WIDTH:0] multiple;
-    logic [COHERENT_MAG_WIDTH+1:0] row;
+    logic [ROW_WIDTH-1:0]        row;
 
     assign bits = booth_bits[2*digit+2:2*digit];
     assign one = bits[1] ^ bits[0];
@@ -233,58 +238,92 @@ module output_stage
   assign rows[DIGITS] = offset_row;
 
   // CARRY-SAVE TREE
-  // Twelve rows reduce to two in five levels of 3:2 compressors.
+  // Each level takes the rows in threes through 3:2 compressors and passes
+  // the rest down, until two rows remain.
+  function automatic int rows_after(input int count);
+    return count / 3 * 2 + count % 3;
+  endfunction
+
+  function automatic int tree_rows(input int level);
+    int count;
+    count = ROWS;
+    for (int index = 0; index < level; index++) begin
+      count = rows_after(count);
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_levels();
+    for (int level = 0; level < ROWS; level++) begin
+      if (tree_rows(level) <= 2) begin
+        return level;
+      end
+    end
+    return ROWS;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
+
+  // One 3:2 compressor per bit gives the sum row and the carry row above it.
   function automatic logic [2*PRODUCT_WIDTH-1:0] compress(
     input logic [PRODUCT_WIDTH-1:0] a,
     input logic [PRODUCT_WIDTH-1:0] b,
     input logic [PRODUCT_WIDTH-1:0] c
   );
     logic [PRODUCT_WIDTH-1:0] carry;
-    carry = (a & b) | (a & c) | (b & c);
+    carry = a & b | a & c | b & c;
     return {carry << 1, a ^ b ^ c};
   endfunction
 
-  logic [PRODUCT_WIDTH-1:0] level1 [8];
-  logic [PRODUCT_WIDTH-1:0] level2 [6];
-  logic [PRODUCT_WIDTH-1:0] level3 [4];
-  logic [PRODUCT_WIDTH-1:0] level4 [3];
-  logic [PRODUCT_WIDTH-1:0] level5 [2];
+  logic [PRODUCT_WIDTH-1:0] tree [LEVELS+1][ROWS];
 
-  assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2]);
-  assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5]);
-  assign {level1[5], level1[4]} = compress(rows[6], rows[7], rows[8]);
-  assign {level1[7], level1[6]} = compress(rows[9], rows[10], rows[11]);
+  for (genvar row = 0; row < ROWS; row++) begin : g_tree_input
+    assign tree[0][row] = rows[row];
+  end
 
-  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
-  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
-  assign level2[4] = level1[6];
-  assign level2[5] = level1[7];
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    localparam int COUNT = tree_rows(level);
+    localparam int GROUPS = COUNT / 3;
 
-  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-  assign {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      assign {tree[level+1][2*group+1], tree[level+1][2*group]} =
+        compress(tree[level][3*group], tree[level][3*group+1], tree[level][3*group+2]);
+    end
 
-  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
-  assign level4[2] = level3[3];
+    for (genvar rest = 3 * GROUPS; rest < COUNT; rest++) begin : g_pass
+      assign tree[level+1][rest - GROUPS] = tree[level][rest];
+    end
+  end
 
-  assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+  // The low bits of the two rows settle early, so they are added here and
+  // only the upper bits are left to the next stage. product_sum holds the low
+  // result under the sum row, and product_carry holds the carry row with the
+  // carry out of the low add as its bottom bit, which the upper add takes
+  // as its carry in.
+  localparam int HIGH_WIDTH = PRODUCT_WIDTH - LOW_WIDTH;
 
+  logic [LOW_WIDTH:0]       low_sum;
   logic [PRODUCT_WIDTH-1:0] product_sum;
-  logic [PRODUCT_WIDTH-1:0] product_carry;
+  logic [HIGH_WIDTH:0]      product_carry;
+
+  assign low_sum = tree[LEVELS][0][LOW_WIDTH-1:0] + tree[LEVELS][1][LOW_WIDTH-1:0];
 
   always_ff @(posedge datapath_clk) begin
-    product_sum <= level5[0];
-    product_carry <= level5[1];
+    product_sum <= {tree[LEVELS][0][PRODUCT_WIDTH-1:LOW_WIDTH], low_sum[LOW_WIDTH-1:0]};
+    product_carry <= {tree[LEVELS][1][PRODUCT_WIDTH-1:LOW_WIDTH], low_sum[LOW_WIDTH]};
   end
 
   // FINAL ADD, SHIFT AND SATURATION
   // The overflow test uses a mask made at the pass start, so it runs beside
   // the shifter instead of after it.
+  logic [HIGH_WIDTH:0]      high_sum;
   logic [PRODUCT_WIDTH-1:0] rounded;
   logic [PRODUCT_WIDTH-1:0] scaled;
   logic                     overflow;
   logic [15:0]              value;
 
-  assign rounded = product_sum + product_carry;
+  assign high_sum = {product_sum[PRODUCT_WIDTH-1:LOW_WIDTH], 1'b1} + product_carry;
+  assign rounded = {high_sum[HIGH_WIDTH:1], product_sum[LOW_WIDTH-1:0]};
   assign scaled = rounded >> pixel_shift;
   assign overflow = |(rounded & saturation_mask);
   assign value = overflow ? 16'hffff : scaled[15:0];

@@ -1,0 +1,97 @@
+# OWN CHECKS
+RUN_CHECK = CHECKS_DIR=$(CHECKS_DIR) sh scripts/run_check.sh
+CHECKS_DIR = build/checks
+CHECK_SDC ?= constraints/func.sdc
+CHECK_THREADS ?= 2
+
+# Liberty files as the flow reads them
+flow_value = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+SLOW_LIBS ?= $(call flow_value,SLOW_LIB_FILES)
+FAST_LIBS ?= $(call flow_value,FAST_LIB_FILES)
+SLOW_CELL_LIB = $(filter %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
+SLOW_MACRO_LIBS = $(filter-out $(SLOW_CELL_LIB),$(SLOW_LIBS))
+
+# Databases
+# A final database serves every check once one exists, with its SPEF: the
+# Makefile's FINAL_ODB first, then the flow's own. Until then the layout
+# checks read the placement and the skew check the clock tree step.
+CHECK_FINAL_ODB ?= $(firstword $(wildcard $(FINAL_ODB) $(RESULTS)/6_final.odb))
+LAYOUT_ODB ?= $(or $(CHECK_FINAL_ODB),$(RESULTS)/3_place.odb)
+LAYOUT_SPEF ?= $(if $(CHECK_FINAL_ODB),$(wildcard $(CHECK_FINAL_ODB:.odb=.spef)))
+TREE_ODB ?= $(or $(CHECK_FINAL_ODB),$(RESULTS)/4_cts.odb)
+TREE_SPEF ?= $(LAYOUT_SPEF)
+SCAN_ODB ?= $(LAYOUT_ODB)
+
+# Simulation models
+RTL_FILES = rtl/howrah_pci_pkg.sv $(filter-out rtl/howrah_pci_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_FILES = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+OWN_CHECKS = check-stages check-fanout check-latency check-scan-shift check-four-state check-clock-skew
+
+.PHONY: check-own $(OWN_CHECKS)
+
+# STAGE BALANCE AND FANOUT
+check-stages:
+	@CHECK_DIR=$(CHECKS_DIR)/stages CHECK_ODB=$(LAYOUT_ODB) CHECK_SPEF=$(LAYOUT_SPEF) CHECK_SDC=$(CHECK_SDC) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FLOW_HOME=$(FLOW_HOME) \
+	  $(RUN_CHECK) stages $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/stage_balance.tcl
+
+check-fanout:
+	@CHECK_DIR=$(CHECKS_DIR)/fanout CHECK_ODB=$(LAYOUT_ODB) \
+	  $(RUN_CHECK) fanout $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/fanout.tcl
+
+# CLOCK TREE
+# One session a corner, so that no corner's latency leaks into the other.
+check-clock-skew:
+	@$(RUN_CHECK) clock-skew sh -c 'status=0; \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    mkdir -p $(CHECKS_DIR)/clock-skew/$$corner; \
+	    CHECK_DIR=$(CHECKS_DIR)/clock-skew/$$corner CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	      CHECK_ODB=$(TREE_ODB) CHECK_SPEF=$(TREE_SPEF) CHECK_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
+	      $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl || status=1; \
+	  done; \
+	  exit $$status'
+
+# LATENCY
+check-latency:
+	@$(RUN_CHECK) latency sh -c '\
+	  verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module latency_tb -Mdir $(CHECKS_DIR)/latency/obj -o Vlatency \
+	    tests/latency/latency_tb.sv $(RTL_FILES) tests/models/clock_gate_cell.v $(SRAM_FILES) && \
+	  $(CHECKS_DIR)/latency/obj/Vlatency'
+
+# SCAN SHIFT
+# Cells are modelled from the slow Liberty, whose flops update without a
+# race behind a clock tree, and the SRAMs are black boxes.
+SCAN_DIR = $(CHECKS_DIR)/scan-shift
+
+check-scan-shift:
+	@CHECK_DIR=$(SCAN_DIR) CHECK_ODB=$(SCAN_ODB) $(RUN_CHECK) scan-shift sh -c '\
+	  $(OPENROAD) -no_init -exit scripts/scan_netlist.tcl && \
+	  yosys -q -p "read_liberty -ignore_miss_func $(SLOW_CELL_LIB); write_verilog -noattr $(SCAN_DIR)/cells.v; \
+	    design -reset; read_liberty -lib $(SLOW_MACRO_LIBS); write_verilog -blackboxes -noattr $(SCAN_DIR)/macros.v" && \
+	  iverilog -g2012 -o $(SCAN_DIR)/scan_shift.vvp -s scan_shift_tb tests/scan_shift/scan_shift_tb.sv \
+	    tests/models/clock_gate_cell.v $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v $(SCAN_DIR)/netlist.v && \
+	  vvp -n $(SCAN_DIR)/scan_shift.vvp $$(cat $(SCAN_DIR)/chains.args)'
+
+# FOUR-STATE SIMULATION
+check-four-state:
+	@$(RUN_CHECK) four-state sh -c '\
+	  iverilog -g2012 -o $(CHECKS_DIR)/four-state/four_state.vvp -s four_state_tb tests/four_state/four_state_tb.sv \
+	    $(RTL_FILES) $(SRAM_FILES) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v && \
+	  vvp -n $(CHECKS_DIR)/four-state/four_state.vvp'
+
+# ALL OWN CHECKS
+check-own:
+	@failed=0; \
+	for target in $(OWN_CHECKS); do \
+	  echo "$$target"; \
+	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
