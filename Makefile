@@ -82,7 +82,7 @@ ci: ci-flow
 # SIGN-OFF
 # The project's own checks, judged on the final database. Scripts added later
 # join this list.
-SIGNOFF_CHECKS = check-floorplan check-constraints
+SIGNOFF_CHECKS = check-floorplan check-constraints check-own
 
 # Every step runs, and the target fails if any of them failed.
 signoff-run:
@@ -100,3 +100,5 @@ signoff:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+include scripts/checks.mk
