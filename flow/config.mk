@@ -32,11 +32,12 @@ export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
 # Sized at 54% from the synthesized netlist after scan replacement, which
-# holds 1,110,300 um2 of cells and SRAMs and so needs 2,056,000 um2 of core.
-# At two to one that is 2029.44 x 1013.04 um (4228 sites by 268 rows), and
-# with a margin of 21 sites and 3 rows the die is 2049.60 x 1035.72 um.
-export DIE_AREA = 0 0 2049.60 1035.72
-export CORE_AREA = 10.08 11.34 2039.52 1024.38
+# holds 1,002,700 um2 of cells and SRAMs with three lanes and so needs
+# 1,856,800 um2 of core. At two to one that is 1927.20 x 963.90 um (4015
+# sites by 255 rows), and with a margin of 21 sites and 3 rows the die is
+# 1947.36 x 986.58 um.
+export DIE_AREA = 0 0 1947.36 986.58
+export CORE_AREA = 10.08 11.34 1937.28 975.24
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl

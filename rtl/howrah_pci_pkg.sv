@@ -2,7 +2,7 @@
 package howrah_pci_pkg;
 
   // SIZING
-  localparam int LANES = 4;               // normalization lanes, 3 or 4
+  localparam int LANES = 3;               // normalization lanes, 3 or 4
   localparam int ELEMENTS = 16;
   localparam int PIXELS = 256;
   localparam int EVENTS = 16;

@@ -91,7 +91,7 @@ check-own:
 	@failed=0; \
 	for target in $(OWN_CHECKS); do \
 	  echo "$$target"; \
-	  $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file)) $$target || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
 	done; \
 	echo "$$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
