@@ -20,7 +20,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
 MODES = func shift flow
 
 .PHONY: synth floorplan place cts route finish global-place ci-flow ci \
-        check-floorplan check-constraints clean-flow flow eco signoff signoff-run
+        check-floorplan check-constraints clean-flow flow eco signoff signoff-run views
 
 # FLOW STAGES
 synth floorplan place cts route finish:
@@ -76,7 +76,7 @@ ci-flow: global-place
 
 ci: ci-flow
 	python3 model/check_model.py
-	signoff run signoff/howrah_pci.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/howrah_pci.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci
 	signoff run signoff/howrah_pci.toml --early $(PLACED) --out build/signoff/early
 
 # SIGN-OFF
@@ -100,5 +100,17 @@ signoff:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+# HAND-OFF VIEWS
+# Each Liberty model is written in a session of its own corner.
+VIEWS = $(CURDIR)/build/views
+
+views:
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  ODB=$(FINAL_ODB) CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views.tcl || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/howrah_pci.gds
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 include scripts/checks.mk

@@ -1,0 +1,96 @@
+Verification
+============
+
+The top-level testbench checks the block from its ports against the reference
+model. The model is written from the specification in Python and fixes every
+truncation. The generator ``tests/cases/gen_cases.py`` feeds the model the same
+beats that the bench sends and writes the expected ``m_axis_tdata`` words and
+status counts next to the stimulus. The bench compares every pixel bit for bit.
+
+Bench runs
+----------
+
+===================  ============================================================
+Run                  What it covers
+===================  ============================================================
+``workload``         back-to-back tiles with ``s_axis_tvalid`` always high, a
+                     conflict-free table with each group of four elements in one
+                     bank, transmit residuals that differ in every event, mode and
+                     shift changed between tiles; prints ``FIGURE tile_cycles``
+                     and ``FIGURE lanes``
+``conflicts``        all 16 reads of every pixel in one bank
+``extremes``         zero, full-scale and -32768 samples, with gaps in the stream
+``modes``            modes 0 to 3 and shifts 0, 1, 19 and 31
+``errors``           misplaced tlast, tuser in mid-tile, beats before a tile start,
+                     errors in consecutive cycles, a tile cut after ten events
+``registers``        every register, W1C with set winning, ERROR responses, a bus
+                     with another slave's wait states, repeated errors after clears
+``resets``           each reset alone and both together at the minimum length and
+                     longer, from a random start state, in mid-traffic, a compute
+                     reset landing on pixel 255, bus accesses and a tile offered in
+                     the first cycle after a reset, irq after odd and even tiles
+``transfer_fabric``  a fabric reset in each cycle of a control-word transfer
+``transfer_core``    a compute reset in each cycle of a control-word transfer
+===================  ============================================================
+
+The nine runs take about 20 s together in Verilator under the sign-off tool.
+With three lanes the workload measures 33,635 cycles for one conflict-free tile,
+which scales to 28,174 cycles at four lanes against the goal of 29,600.
+
+Assertions in the RTL check that no accumulator read meets a write, that no
+sample bank is read and written in one cycle, and that the arbiter grants each
+of a pixel's 16 reads exactly once and at most one read per bank. They are
+armed by the first clock edge that sees the reset, because a random start
+state means nothing before then.
+
+Mutants
+-------
+
+The sign-off mutant check passes. Six drawn mutants survive, and each was read
+against the RTL:
+
+=======================================  ===========================================
+Mutant                                   Why no bench run can show it
+=======================================  ===========================================
+``issue`` pending bit 15 of bank 1       a grant needs a non-zero pending count, so
+stuck at 1                               a stuck bit above every real read is never
+                                         granted
+``sum_tree`` running coherent sum held   a pixel's issue cycles are consecutive, so
+at 0 in a cycle without valid lanes      such a cycle never falls inside a pixel
+``sum_tree`` phasor sum updated in a     invalid lanes contribute 0, so the update
+cycle without valid lanes                adds nothing
+``crossbar`` last-flag delay without     the next stage is held in reset for at
+reset                                    least 12 cycles, long after the stale flag
+                                         is gone
+``sum_tree`` any-valid flag of stage 2   the same as the last-flag delay
+without reset
+``cdc`` holding register loaded while    the word taken is then newer, not torn, in
+waiting instead of when sending          RTL simulation. On silicon the word could
+                                         change while the core samples it
+=======================================  ===========================================
+
+The last one is a real weakness of the bench. The crossing rule that the
+holding register stays stable while its toggle is in flight is checked only by
+the sign-off crossing check (scheme ``qualified``), not by any simulation.
+
+Own checks
+----------
+
+``make check-own`` runs the checks that the sign-off tool does not make. Each
+was run once on a deliberately altered input and failed there.
+
+==================  =========================================================
+Target              Check
+==================  =========================================================
+check-stages        worst path of every covered stage at least 4.5 ns at the
+                    slow corner
+check-fanout        direction, select and stall registers drive at most 16
+                    loads, counted through buffers
+check-latency       sample path and output path at most 13 cycles
+check-scan-shift    a pattern through each of the four chains of the netlist
+check-four-state    no control output unknown after reset, in Icarus
+check-clock-skew    register skew and the SRAM clock lead at both corners
+check-floorplan     utilization, outline, keep-outs, pin sides, orientation,
+                    chains and routing layers
+check-constraints   each SDC read without error and nothing unconstrained
+==================  =========================================================
