@@ -60,10 +60,6 @@ set_input_delay -clock clk_fabric 0.0 [get_ports rst_fabric_n]
 # bus, but has no port budget of its own. Its path is bounded at the 10 ns left
 # of the period instead, and the zero delay above keeps its hold check.
 set_max_delay 10.0 -from [get_ports rst_fabric_n]
-# The bus reset reaches the slave's outputs only through the asynchronous clear
-# of the transfer flag. The bus master is held in the same reset, so it samples
-# none of them while the reset acts.
-set_false_path -from [get_ports rst_fabric_n] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 
 # CROSSINGS
 # The status word and its toggle cross to the asynchronous clk_fabric. The path

@@ -58,7 +58,7 @@ set root_x [expr {max([$core xMin], min([$core xMax], [$port_box xMin]))}]
 set root_y [expr {max([$core yMin], min([$core yMax], [$port_box yMin]))}]
 set root [place_cell sg13g2_buf_16 clk_core_sram_root $root_x $root_y]
 [$root findITerm A] connect $port_net
-set feed [clock_net clk_core_sram_trunk_0]
+set feed [clock_net clk_core_sram_trunk_net_0]
 [$root findITerm X] connect $feed
 
 set leaves [dict create]
@@ -67,7 +67,7 @@ foreach x [lsort -integer [dict keys $columns]] {
   incr column_index
   set trunk [place_cell sg13g2_buf_16 clk_core_sram_trunk_$column_index $x $middle]
   [$trunk findITerm A] connect $feed
-  set feed [clock_net clk_core_sram_trunk_$column_index]
+  set feed [clock_net clk_core_sram_trunk_net_$column_index]
   [$trunk findITerm X] connect $feed
   foreach inst [dict get $columns $x] {
     set box [[$inst findITerm A_CLK] getBBox]
@@ -106,7 +106,7 @@ foreach inst $srams {
     }
     if {$cell eq ""} break
     set delay [place_cell $cell clk_core_sram_delay_$added $x $y]
-    set net [clock_net clk_core_sram_delay_$added]
+    set net [clock_net clk_core_sram_delay_net_$added]
     [$delay findITerm A] connect [[$leaf findITerm A] getNet]
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $net

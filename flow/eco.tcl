@@ -47,7 +47,10 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# A full global route first gives the router the state that the incremental
+# one needs. The routed wires stay as they are.
 remove_fillers
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
@@ -84,6 +87,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The router reads its own off-grid stubs at SRAM and port pins back as
+# non-orthogonal wires and stops (DRT-1010), so those nets are routed afresh too.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set edge [llength [$net getBTerms]]
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+      set edge 1
+    }
+  }
+  if {$edge} {
+    dict set touched [$net getName] 1
+  }
+}
+
 set rewired 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -100,6 +119,14 @@ puts "ECO: [llength [$block getInsts]] cells, [dict size $touched] nets touched,
 if {[catch {global_route -end_incremental} message]} {
   puts "ECO: incremental global route stopped ($message), routing in full"
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+# The database keeps a guide for every net, and the detailed router routes
+# every net that has one. Only the touched nets keep theirs.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
 }
 
 # DETAILED ROUTE AND ANTENNAS

@@ -18,9 +18,10 @@ flow's own SDC leaves ``test_mode`` free so that the reset bypass is buffered,
 and the bus slave uses its synchronised reset as data for ``ahb_hreadyout`` and
 ``ahb_hresp``. No mode has that path, since ``test_mode`` is constant in both.
 The flow SDC now has a false path from ``test_mode`` to the bus outputs with
-that reason. The same kind of path from ``rst_fabric_n`` through the transfer
-flag's clear to the bus outputs (-1.09 ns in r02) got a false path in
-``func.sdc``, because the bus master is held in the same reset.
+that reason. The flow's estimate also showed a path from ``rst_fabric_n`` through the
+transfer flag's clear to the bus outputs (-1.09 ns in r02). The sign-off
+timer traces no such path, and a false path written for it was rejected by the
+early check as matching nothing, so the constraints keep none.
 
 The clock tree skew of 0.413 ns breaks the 300 ps that the register skew check
 allows. The tree was built again for r04 with 0.322 ns, still over.
