@@ -7,36 +7,40 @@ coherence of its phases. The block is one flat hard macro on IHP SG13G2 with
 eight SRAMs, clocked at 133.33 MHz (7.5 ns) in the compute domain and 50 MHz on
 its AHB-Lite register bus.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows run r02: the sample banks and delay RAMs in the north and
+The picture shows run r05: the sample banks and delay RAMs in the north and
 south rows, the accumulator pair at the east end, and the lanes in between.
 
 ## Status
 
-The design is **not signed off**. It has been built to a routed database at
-four lanes (run r03), and at three lanes, the chosen count, through the stages
-listed in runs/runs.csv. No whole sign-off run has completed yet, so every
-check of the sign-off tool beyond those in the table below is still open.
-Figures name their run and commit.
+The design is **not signed off**. At three lanes, the chosen count, it has been
+built to a routed database with no router violations (run r05), and part of
+the sign-off has been run on it (the excerpt is in runs/signoff_excerpt.txt).
+The whole sign-off run, the ECO stage and RTL freeze are still open. What is
+open stands in signoff/pending with its figure. Figures name their run and
+commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Tile time scaled to four lanes | at most 29,600 cycles | 28,174 (33,635 at three lanes) | bench workload, 125cada |
 | Lanes | 3 or 4, nearest 31,000 cells | 3 (33,359 logic cells; 39,090 at four) | r01 record, 125cada |
-| Placed setup WNS at the slow corner | within 5% of 7.5 ns | -0.22 ns (four lanes) | r04, 86febcc |
-| Utilization at the floorplan after scan | 54% | 54.0% (core 1927.20 x 963.90 um) | r05, 125cada |
+| Utilization at the floorplan after scan | 54% | 53.97% (core 1927.20 x 963.90 um) | r05, 125cada |
+| Placed setup at the slow corner | within 5% of 7.5 ns | -0.23 ns WNS, -12.59 ns TNS | r05, 125cada |
+| Routed setup and hold (flow's view) | met | -0.10 ns setup, -0.08 ns hold | r05, 125cada |
+| Routing | no overflow, no markers | 0 overflow, 0 router violations | r05, 125cada |
 | Sample path latency | at most 13 cycles | 11 | check-latency, 86febcc |
 | Output path latency | at most 13 cycles | 8 | check-latency, 86febcc |
-| Output stage stages | each at least 4.5 ns | 5.22 to 6.57 ns placed | r04, 86febcc |
-| Routing | no overflow, no DRC markers | 0 overflow, 0 router violations | r03, e3e399d |
-| Register skew | within 300 ps | 322 ps (slow), 208 ps (fast) | r04, 86febcc |
-| Setup and hold with extracted parasitics, both corners | met | not yet measured | open |
-| Static IR drop | within 3% per rail | not yet measured | open |
-| DRC and LVS | clean | not yet run | open |
+| Stage floor | every covered stage at least 4.5 ns | 5.8 to 6.9 ns | check-stages on r05 placement |
+| Direction, select and stall fanout | at most 16 loads | 14, 9 and 2 | check-fanout on r05 placement |
+| Register skew | within 300 ps | 0.397 ns slow, 0.174 ns fast | check-clock-skew on r05 tree |
+| SRAM clock lead | about 0.7 ns | 0.44 to 0.71 ns (slow) | check-clock-skew on r05 tree |
+| Scan | four chains, flushed | 1305/1305/1306/96 flops shift through | check-scan-shift, 86febcc |
+| Static IR drop | within 3% per rail | not measured | open |
+| DRC and LVS | clean | not run | open |
 
-Bench, coverage and mutants pass under the sign-off tool at three lanes. What is
-open stands in signoff/pending with its figure.
+Bench, coverage, mutants and the throughput goal pass under the sign-off tool
+at three lanes, in CI.
 
 ## Running it
 
