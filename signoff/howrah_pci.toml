@@ -109,3 +109,14 @@ sources.VSS = [
   ["TopMetal1", 704.08, 1012.5], ["TopMetal1", 779.68, 1012.5], ["TopMetal1", 855.28, 1012.5], ["TopMetal1", 930.88, 1012.5], ["TopMetal1", 1006.48, 1012.5], ["TopMetal1", 1082.08, 1012.5], ["TopMetal1", 1157.68, 1012.5], ["TopMetal1", 1233.28, 1012.5], ["TopMetal1", 1308.88, 1012.5],
   ["TopMetal1", 1384.48, 1012.5], ["TopMetal1", 1460.08, 1012.5], ["TopMetal1", 1535.68, 1012.5], ["TopMetal1", 1611.28, 1012.5], ["TopMetal1", 1686.88, 1012.5], ["TopMetal1", 1762.48, 1012.5], ["TopMetal1", 1838.08, 1012.5], ["TopMetal1", 1913.68, 1012.5], ["TopMetal1", 1989.28, 1012.5]
 ]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data bits outside every register field, and htrans[0], since SEQ and NONSEQ are served alike"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "read data bits that are 0 in every register, the ID value included"

@@ -27,7 +27,10 @@ commit.
 | Lanes | 3 or 4, nearest 31,000 cells | 3 (33,359 logic cells; 39,090 at four) | r01 record, 125cada |
 | Utilization at the floorplan after scan | 54% | 53.97% (core 1927.20 x 963.90 um) | r05, 125cada |
 | Placed setup at the slow corner | within 5% of 7.5 ns | -0.23 ns WNS, -12.59 ns TNS | r05, 125cada |
-| Routed setup and hold (flow's view) | met | -0.10 ns setup, -0.08 ns hold | r05, 125cada |
+| Setup, extracted, slow corner (sign-off) | met | -0.455 ns, 10 endpoints in the output stage | r05 partial sign-off |
+| Hold, extracted, all corners (sign-off) | met | -0.069 ns func slow (SRAM write data), -1.755 ns in shift mode | r05 partial sign-off |
+| Slew, capacitance, fanout (sign-off) | Liberty limits | SRAM read data up to 113.8 fF of 64, clk_fabric root fanout 16 of 8 | r05 partial sign-off |
+| Placement, macros, grid, antennas, crossings, structure (sign-off) | clean | pass | r05 partial sign-off |
 | Routing | no overflow, no markers | 0 overflow, 0 router violations | r05, 125cada |
 | Sample path latency | at most 13 cycles | 11 | check-latency, 86febcc |
 | Output path latency | at most 13 cycles | 8 | check-latency, 86febcc |
