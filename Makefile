@@ -102,15 +102,17 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 
 # HAND-OFF VIEWS
-# Each Liberty model is written in a session of its own corner.
+# Each Liberty model is written in a session of its own corner. The views come
+# from the database that sign-off reads.
 VIEWS = $(CURDIR)/build/views
+VIEWS_ODB ?= $(RESULTS)/6_final.odb
 
 views:
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  ODB=$(FINAL_ODB) CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views.tcl || exit 1; \
+	  ODB=$(VIEWS_ODB) CORNER=$$corner VIEWS=$(VIEWS) $(OPENROAD) -no_init -exit scripts/views.tcl || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/howrah_pci.gds
+	cp $(VIEWS_ODB:.odb=.gds) $(VIEWS)/howrah_pci.gds
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 include scripts/checks.mk
