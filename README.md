@@ -43,7 +43,8 @@ commit.
 | DRC and LVS | clean | not run | open |
 
 Bench, coverage, mutants and the throughput goal pass under the sign-off tool
-at three lanes, in CI.
+at three lanes, in CI. `bash .ci/run` passed in a fresh clone of commit 7e9e2da
+with an empty HOME in about 10 minutes.
 
 ## Running it
 
