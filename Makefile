@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 MODES = func shift flow
 
-.PHONY: synth floorplan place cts route finish global-place ci-flow ci \
+.PHONY: synth floorplan place cts route finish global-place global-route ci-flow ci \
         check-floorplan check-constraints clean-flow flow eco signoff signoff-run views
 
 # FLOW STAGES
@@ -28,6 +28,9 @@ synth floorplan place cts route finish:
 
 global-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+global-route:
+	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 # ECO
 # A scripted repair of the routed database. It writes the fill stage of a

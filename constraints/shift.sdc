@@ -32,8 +32,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] s
 # CLK_CORE: SAMPLE AND PIXEL STREAMS
 set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_input_delay -clock clk_core 0.0 $sample_inputs
-set_output_delay -clock clk_core 0.0 $stream_outputs
+# Their zero budgets count from the registers' mean clock arrival, as in use,
+# so that their hold checks see the same clock as the registers they meet.
+set_input_delay {*}$core_outside 0.0 $sample_inputs
+set_output_delay {*}$core_outside 0.0 $stream_outputs
 # The chip holds the stream ports still while the chains shift, so they have
 # no budget in this mode and their paths are only bounded at the shift period.
 set_max_delay 40.0 -from $sample_inputs
@@ -60,8 +62,9 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[3]}]
 # CLK_FABRIC: REGISTER BUS, INTERRUPT AND RESET
 set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready rst_fabric_n}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
-set_input_delay -clock clk_fabric 0.0 $bus_inputs
-set_output_delay -clock clk_fabric 0.0 $bus_outputs
+# Zero budgets from the mean clock arrival, as for the streams.
+set_input_delay {*}$fabric_outside 0.0 $bus_inputs
+set_output_delay {*}$fabric_outside 0.0 $bus_outputs
 # The bus is idle while the chains shift, so its inputs are only bounded at the shift period.
 set_max_delay 40.0 -from $bus_inputs
 # The bus outputs are not observed while shifting, bounded the same way.

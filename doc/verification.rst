@@ -94,3 +94,32 @@ check-floorplan     utilization, outline, keep-outs, pin sides, orientation,
                     chains and routing layers
 check-constraints   each SDC read without error and nothing unconstrained
 ==================  =========================================================
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 125cada, the three-lane design that
+every run from r05 on was built from. The runs since then asked for no RTL
+change. The setup misses of r05 and r06 lie in the vectoring adders of the lanes
+and of the output stage, and are being closed in the flow (repair margins,
+removal of repair buffer chains, clock skew trim and the ECO stage). A later RTL
+change needs a reason from a report, a review finding or a failing test, and is
+recorded in runs/ with that reason. CI runs the coverage check on every
+landing.
+
+The outline that joins the limits at the freeze follows from the floorplan
+database of r06:
+
+=====================================  ==============================
+Quantity                               Value
+=====================================  ==============================
+Cell area after scan replacement       521,300.7 um2 (37,465 cells)
+SRAM area (eight macros)               481,353.6 um2
+Core area at 54% utilization           1,856,767 um2
+Core outline at about 2:1              1927.20 x 963.90 um (4015 sites, 255 rows)
+Die outline                            1947.36 x 986.58 um
+Utilization of that core               53.97%
+=====================================  ==============================
+
+The cell area counts every standard cell of the netlist after scan replacement,
+tie cells included, and leaves out tap cells.

@@ -64,11 +64,31 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+
+# REPAIR MARGINS
+# Sign-off extracts the slow corner with its maximum RC, about 11% above the
+# nominal rules that the flow estimates and extracts with. On r05 the flow's
+# final setup slack read -0.10 ns where sign-off read -0.455 ns, and hold
+# -0.08 ns where sign-off read -0.069 ns at the slow corner. Setup is repaired
+# with that gap as margin, hold with a margin above it, and slew and
+# capacitance with a margin for the same wire spread (r05 left SRAM read data
+# at 113.8 fF against 64).
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.08
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# Chains of this many repair buffers or more are taken out after each timing
+# repair (flow/timing_repair.tcl).
+export MIN_BUFFER_CHAIN = 3
 
 # The flow unsets SDC_FILE after synthesis, so the tree's own stage reads the
 # constraints under this name.
 export FLOW_SDC = $(CONSTRAINTS_DIR)/flow.sdc
+
+# Spread of the clk_core registers' arrivals that the tree trim aims at, in
+# ns at the slow corner, below the 0.3 ns allowed once routed.
+export CLOCK_SKEW_TARGET = 0.22
 
 # SRAM clock pins lead the registers' mean arrival by this much at the slow
 # corner, in ns, which gives the read data room and eases SRAM input hold.
@@ -89,3 +109,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Decap cells break Metal1 spacing once routed, so fill uses plain fillers.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+# Read data that travels farther than this from an SRAM pin, in um, gets a
+# buffer at the pin. The repair margins are in percent and ns.
+export SRAM_OUTPUT_REACH = 50
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15
+export ECO_HOLD_MARGIN = 0.1

@@ -1,3 +1,4 @@
+source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 source $::env(FLOW_SCRIPTS)/design_query.tcl
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -32,6 +33,40 @@ proc clock_net {name} {
   $net setSigType CLOCK
   return $net
 }
+
+# CLOCK FANOUT
+# The tree builder can leave more than Liberty's eight loads on a clock net
+# (the clk_fabric root drove 16). Such loads are split by position into
+# groups of at most eight, each behind a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [list [lindex [$pin getAvgXY] 1] [lindex [$pin getAvgXY] 2] $pin]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set buffer [place_cell sg13g2_buf_8 clk_split_$split $x $y]
+    set branch [clock_net clk_split_net_$split]
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr split
+  }
+}
+puts "Clock fanout split buffers: $split"
 
 # SRAM CLOCK BRANCH
 # A root buffer at the clk_core port feeds a trunk along the middle of the
@@ -82,6 +117,51 @@ foreach x [lsort -integer [dict keys $columns]] {
   }
 }
 estimate_parasitics -placement
+
+# REGISTER SKEW TRIM
+# The tree builder leaves the registers of the output stage, which sit on
+# both sides of the accumulator pair, and the ungated registers spread over
+# about 0.37 ns at the slow corner. Each leaf net whose registers all arrive
+# more than CLOCK_SKEW_TARGET ahead of the latest register gets a buffer in
+# front of those registers, and the pass repeats on the new arrivals.
+set trimmed 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set leaf_arrival [dict create]
+  set leaf_sinks [dict create]
+  set latest 0.0
+  dict for {pin corners} $pins {
+    set time [expr {[dict get $corners $corner] * 1e9}]
+    set latest [expr {max($latest, $time)}]
+    set sink [sta::sta_to_db_pin $pin]
+    set net [$sink getNet]
+    if {![dict exists $leaf_arrival $net] || [dict get $leaf_arrival $net] < $time} {
+      dict set leaf_arrival $net $time
+    }
+    dict lappend leaf_sinks $net $sink
+  }
+  set floor [expr {$latest - $::env(CLOCK_SKEW_TARGET)}]
+  set added 0
+  dict for {net time} $leaf_arrival {
+    if {$time >= $floor || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set buffer [place_cell sg13g2_buf_4 clk_core_trim_$trimmed $x $y]
+    set leaf [clock_net clk_core_trim_net_$trimmed]
+    foreach sink [dict get $leaf_sinks $net] {
+      $sink disconnect
+      $sink connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    incr trimmed
+    incr added
+  }
+  estimate_parasitics -placement
+  puts [format "Skew trim pass %d: latest %.3f ns, %d leaves delayed" $pass $latest $added]
+  if {$added == 0} break
+}
+puts "Clock leaves delayed for skew: $trimmed"
 
 # SRAM CLOCK ADVANCE
 # Each SRAM is brought to the same arrival, SRAM_CLOCK_ADVANCE ahead of the
@@ -148,7 +228,7 @@ close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_arrival.rpt]
 
 # TIMING REPAIR
-repair_timing_helper
+::repair_timing_without_chains
 detailed_placement
 check_placement -verbose
 global_connect

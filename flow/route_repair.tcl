@@ -1,3 +1,4 @@
+source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 # REPAIR ON GLOBAL ROUTES
 # The accumulator SRAMs block Metal1 to Metal4 and so every vertical track,
 # and the output stage sits on both sides of them. Its nets detour round the
@@ -6,7 +7,7 @@
 # repair is therefore skipped, and the design is routed again in full here.
 estimate_parasitics -global_routing
 repair_design_helper
-repair_timing_helper
+::repair_timing_without_chains
 detailed_placement
 check_placement -verbose
 global_connect

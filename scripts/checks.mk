@@ -95,3 +95,28 @@ check-own:
 	done; \
 	echo "$$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# POWER FEED POINTS
+# Only the lines between the two markers in the [power] table are rewritten.
+# The file is replaced only when each marker was found once and in order, so
+# a lost end marker never truncates it.
+POWER_ODB ?= $(RESULTS)/2_floorplan.odb
+POWER_TOML = signoff/howrah_pci.toml
+POWER_DIR ?= build/power
+CHIP_STRAP_PITCH ?= 140
+CHIP_STRAP_OFFSET ?= 37.5
+
+.PHONY: power-sources
+
+power-sources:
+	mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/feed_points.toml
+	ODB=$(POWER_ODB) CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) CHIP_STRAP_OFFSET=$(CHIP_STRAP_OFFSET) \
+	  OUT=$(POWER_DIR)/feed_points.toml $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+	awk -v points=$(POWER_DIR)/feed_points.toml ' \
+	  /^# FEED POINTS: / { print; while ((getline line < points) > 0) print line; opening++; inside = 1; next } \
+	  /^# END OF FEED POINTS$$/ && inside { closing++; inside = 0 } \
+	  !inside { print } \
+	  END { if (opening != 1 || closing != 1) { print FILENAME ": the two feed point markers must appear once each, in order" > "/dev/stderr"; exit 1 } }' \
+	  $(POWER_TOML) > $(POWER_DIR)/howrah_pci.toml
+	mv $(POWER_DIR)/howrah_pci.toml $(POWER_TOML)

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/howrah_pci/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/howrah_pci/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/howrah_pci/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -61,54 +61,56 @@ reason = "the bus reset rises synchronously to clk_fabric; it enters the fabric 
 # POWER
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
 # straps. The chip grid is taken to run horizontal VDD and VSS straps in pairs
-# every 150 um, VDD at y = 37.5 + 150 j um and VSS 75 um above each.
+# every 140 um, VDD at y = 37.5 + 140 j um and VSS 70 um above each.
 [power]
+# FEED POINTS: written by make power-sources (scripts/power_sources.tcl)
 sources.VDD = [
-  ["TopMetal1", 61.48, 37.5], ["TopMetal1", 137.08, 37.5], ["TopMetal1", 212.68, 37.5], ["TopMetal1", 288.28, 37.5], ["TopMetal1", 363.88, 37.5], ["TopMetal1", 439.48, 37.5], ["TopMetal1", 515.08, 37.5], ["TopMetal1", 590.68, 37.5], ["TopMetal1", 666.28, 37.5],
-  ["TopMetal1", 741.88, 37.5], ["TopMetal1", 817.48, 37.5], ["TopMetal1", 893.08, 37.5], ["TopMetal1", 968.68, 37.5], ["TopMetal1", 1044.28, 37.5], ["TopMetal1", 1119.88, 37.5], ["TopMetal1", 1195.48, 37.5], ["TopMetal1", 1271.08, 37.5], ["TopMetal1", 1346.68, 37.5],
-  ["TopMetal1", 1422.28, 37.5], ["TopMetal1", 1497.88, 37.5], ["TopMetal1", 1573.48, 37.5], ["TopMetal1", 1649.08, 37.5], ["TopMetal1", 1724.68, 37.5], ["TopMetal1", 1800.28, 37.5], ["TopMetal1", 1875.88, 37.5], ["TopMetal1", 1951.48, 37.5], ["TopMetal1", 2027.08, 37.5],
-  ["TopMetal1", 61.48, 187.5], ["TopMetal1", 137.08, 187.5], ["TopMetal1", 212.68, 187.5], ["TopMetal1", 288.28, 187.5], ["TopMetal1", 363.88, 187.5], ["TopMetal1", 439.48, 187.5], ["TopMetal1", 515.08, 187.5], ["TopMetal1", 590.68, 187.5], ["TopMetal1", 666.28, 187.5],
-  ["TopMetal1", 741.88, 187.5], ["TopMetal1", 817.48, 187.5], ["TopMetal1", 893.08, 187.5], ["TopMetal1", 968.68, 187.5], ["TopMetal1", 1044.28, 187.5], ["TopMetal1", 1119.88, 187.5], ["TopMetal1", 1195.48, 187.5], ["TopMetal1", 1271.08, 187.5], ["TopMetal1", 1346.68, 187.5],
-  ["TopMetal1", 1422.28, 187.5], ["TopMetal1", 1497.88, 187.5], ["TopMetal1", 1573.48, 187.5], ["TopMetal1", 1649.08, 187.5], ["TopMetal1", 1724.68, 187.5], ["TopMetal1", 1800.28, 187.5], ["TopMetal1", 1875.88, 187.5], ["TopMetal1", 1951.48, 187.5], ["TopMetal1", 2027.08, 187.5],
-  ["TopMetal1", 61.48, 337.5], ["TopMetal1", 137.08, 337.5], ["TopMetal1", 212.68, 337.5], ["TopMetal1", 288.28, 337.5], ["TopMetal1", 363.88, 337.5], ["TopMetal1", 439.48, 337.5], ["TopMetal1", 515.08, 337.5], ["TopMetal1", 590.68, 337.5], ["TopMetal1", 666.28, 337.5],
-  ["TopMetal1", 741.88, 337.5], ["TopMetal1", 817.48, 337.5], ["TopMetal1", 893.08, 337.5], ["TopMetal1", 968.68, 337.5], ["TopMetal1", 1044.28, 337.5], ["TopMetal1", 1119.88, 337.5], ["TopMetal1", 1195.48, 337.5], ["TopMetal1", 1271.08, 337.5], ["TopMetal1", 1346.68, 337.5],
-  ["TopMetal1", 1422.28, 337.5], ["TopMetal1", 1497.88, 337.5], ["TopMetal1", 1573.48, 337.5], ["TopMetal1", 1649.08, 337.5], ["TopMetal1", 1724.68, 337.5], ["TopMetal1", 1800.28, 337.5], ["TopMetal1", 1875.88, 337.5], ["TopMetal1", 1951.48, 337.5], ["TopMetal1", 2027.08, 337.5],
-  ["TopMetal1", 61.48, 487.5], ["TopMetal1", 137.08, 487.5], ["TopMetal1", 212.68, 487.5], ["TopMetal1", 288.28, 487.5], ["TopMetal1", 363.88, 487.5], ["TopMetal1", 439.48, 487.5], ["TopMetal1", 515.08, 487.5], ["TopMetal1", 590.68, 487.5], ["TopMetal1", 666.28, 487.5],
-  ["TopMetal1", 741.88, 487.5], ["TopMetal1", 817.48, 487.5], ["TopMetal1", 893.08, 487.5], ["TopMetal1", 968.68, 487.5], ["TopMetal1", 1044.28, 487.5], ["TopMetal1", 1119.88, 487.5], ["TopMetal1", 1195.48, 487.5], ["TopMetal1", 1271.08, 487.5], ["TopMetal1", 1346.68, 487.5],
-  ["TopMetal1", 1422.28, 487.5], ["TopMetal1", 1497.88, 487.5], ["TopMetal1", 1573.48, 487.5], ["TopMetal1", 1649.08, 487.5], ["TopMetal1", 1724.68, 487.5], ["TopMetal1", 1800.28, 487.5], ["TopMetal1", 1875.88, 487.5], ["TopMetal1", 1951.48, 487.5], ["TopMetal1", 2027.08, 487.5],
-  ["TopMetal1", 61.48, 637.5], ["TopMetal1", 137.08, 637.5], ["TopMetal1", 212.68, 637.5], ["TopMetal1", 288.28, 637.5], ["TopMetal1", 363.88, 637.5], ["TopMetal1", 439.48, 637.5], ["TopMetal1", 515.08, 637.5], ["TopMetal1", 590.68, 637.5], ["TopMetal1", 666.28, 637.5],
-  ["TopMetal1", 741.88, 637.5], ["TopMetal1", 817.48, 637.5], ["TopMetal1", 893.08, 637.5], ["TopMetal1", 968.68, 637.5], ["TopMetal1", 1044.28, 637.5], ["TopMetal1", 1119.88, 637.5], ["TopMetal1", 1195.48, 637.5], ["TopMetal1", 1271.08, 637.5], ["TopMetal1", 1346.68, 637.5],
-  ["TopMetal1", 1422.28, 637.5], ["TopMetal1", 1497.88, 637.5], ["TopMetal1", 1573.48, 637.5], ["TopMetal1", 1649.08, 637.5], ["TopMetal1", 1724.68, 637.5], ["TopMetal1", 1800.28, 637.5], ["TopMetal1", 1875.88, 637.5], ["TopMetal1", 1951.48, 637.5], ["TopMetal1", 2027.08, 637.5],
-  ["TopMetal1", 61.48, 787.5], ["TopMetal1", 137.08, 787.5], ["TopMetal1", 212.68, 787.5], ["TopMetal1", 288.28, 787.5], ["TopMetal1", 363.88, 787.5], ["TopMetal1", 439.48, 787.5], ["TopMetal1", 515.08, 787.5], ["TopMetal1", 590.68, 787.5], ["TopMetal1", 666.28, 787.5],
-  ["TopMetal1", 741.88, 787.5], ["TopMetal1", 817.48, 787.5], ["TopMetal1", 893.08, 787.5], ["TopMetal1", 968.68, 787.5], ["TopMetal1", 1044.28, 787.5], ["TopMetal1", 1119.88, 787.5], ["TopMetal1", 1195.48, 787.5], ["TopMetal1", 1271.08, 787.5], ["TopMetal1", 1346.68, 787.5],
-  ["TopMetal1", 1422.28, 787.5], ["TopMetal1", 1497.88, 787.5], ["TopMetal1", 1573.48, 787.5], ["TopMetal1", 1649.08, 787.5], ["TopMetal1", 1724.68, 787.5], ["TopMetal1", 1800.28, 787.5], ["TopMetal1", 1875.88, 787.5], ["TopMetal1", 1951.48, 787.5], ["TopMetal1", 2027.08, 787.5],
-  ["TopMetal1", 61.48, 937.5], ["TopMetal1", 137.08, 937.5], ["TopMetal1", 212.68, 937.5], ["TopMetal1", 288.28, 937.5], ["TopMetal1", 363.88, 937.5], ["TopMetal1", 439.48, 937.5], ["TopMetal1", 515.08, 937.5], ["TopMetal1", 590.68, 937.5], ["TopMetal1", 666.28, 937.5],
-  ["TopMetal1", 741.88, 937.5], ["TopMetal1", 817.48, 937.5], ["TopMetal1", 893.08, 937.5], ["TopMetal1", 968.68, 937.5], ["TopMetal1", 1044.28, 937.5], ["TopMetal1", 1119.88, 937.5], ["TopMetal1", 1195.48, 937.5], ["TopMetal1", 1271.08, 937.5], ["TopMetal1", 1346.68, 937.5],
-  ["TopMetal1", 1422.28, 937.5], ["TopMetal1", 1497.88, 937.5], ["TopMetal1", 1573.48, 937.5], ["TopMetal1", 1649.08, 937.5], ["TopMetal1", 1724.68, 937.5], ["TopMetal1", 1800.28, 937.5], ["TopMetal1", 1875.88, 937.5], ["TopMetal1", 1951.48, 937.5], ["TopMetal1", 2027.08, 937.5]
+  ["TopMetal1", 61.48, 37.50], ["TopMetal1", 137.08, 37.50], ["TopMetal1", 212.68, 37.50], ["TopMetal1", 288.28, 37.50], ["TopMetal1", 363.88, 37.50], ["TopMetal1", 439.48, 37.50], ["TopMetal1", 515.08, 37.50], ["TopMetal1", 590.68, 37.50], ["TopMetal1", 666.28, 37.50],
+  ["TopMetal1", 741.88, 37.50], ["TopMetal1", 817.48, 37.50], ["TopMetal1", 893.08, 37.50], ["TopMetal1", 968.68, 37.50], ["TopMetal1", 1044.28, 37.50], ["TopMetal1", 1119.88, 37.50], ["TopMetal1", 1195.48, 37.50], ["TopMetal1", 1271.08, 37.50], ["TopMetal1", 1346.68, 37.50],
+  ["TopMetal1", 1422.28, 37.50], ["TopMetal1", 1497.88, 37.50], ["TopMetal1", 1573.48, 37.50], ["TopMetal1", 1649.08, 37.50], ["TopMetal1", 1724.68, 37.50], ["TopMetal1", 1800.28, 37.50], ["TopMetal1", 1875.88, 37.50],
+  ["TopMetal1", 61.48, 177.50], ["TopMetal1", 137.08, 177.50], ["TopMetal1", 212.68, 177.50], ["TopMetal1", 288.28, 177.50], ["TopMetal1", 363.88, 177.50], ["TopMetal1", 439.48, 177.50], ["TopMetal1", 515.08, 177.50], ["TopMetal1", 590.68, 177.50], ["TopMetal1", 666.28, 177.50],
+  ["TopMetal1", 741.88, 177.50], ["TopMetal1", 817.48, 177.50], ["TopMetal1", 893.08, 177.50], ["TopMetal1", 968.68, 177.50], ["TopMetal1", 1044.28, 177.50], ["TopMetal1", 1119.88, 177.50], ["TopMetal1", 1195.48, 177.50], ["TopMetal1", 1271.08, 177.50], ["TopMetal1", 1346.68, 177.50],
+  ["TopMetal1", 1422.28, 177.50], ["TopMetal1", 1497.88, 177.50], ["TopMetal1", 1573.48, 177.50], ["TopMetal1", 1649.08, 177.50], ["TopMetal1", 1724.68, 177.50], ["TopMetal1", 1800.28, 177.50], ["TopMetal1", 1875.88, 177.50],
+  ["TopMetal1", 61.48, 317.50], ["TopMetal1", 137.08, 317.50], ["TopMetal1", 212.68, 317.50], ["TopMetal1", 288.28, 317.50], ["TopMetal1", 363.88, 317.50], ["TopMetal1", 439.48, 317.50], ["TopMetal1", 515.08, 317.50], ["TopMetal1", 590.68, 317.50], ["TopMetal1", 666.28, 317.50],
+  ["TopMetal1", 741.88, 317.50], ["TopMetal1", 817.48, 317.50], ["TopMetal1", 893.08, 317.50], ["TopMetal1", 968.68, 317.50], ["TopMetal1", 1044.28, 317.50], ["TopMetal1", 1119.88, 317.50], ["TopMetal1", 1195.48, 317.50], ["TopMetal1", 1271.08, 317.50], ["TopMetal1", 1346.68, 317.50],
+  ["TopMetal1", 1422.28, 317.50], ["TopMetal1", 1497.88, 317.50], ["TopMetal1", 1573.48, 317.50], ["TopMetal1", 1649.08, 317.50], ["TopMetal1", 1724.68, 317.50], ["TopMetal1", 1800.28, 317.50], ["TopMetal1", 1875.88, 317.50],
+  ["TopMetal1", 61.48, 457.50], ["TopMetal1", 137.08, 457.50], ["TopMetal1", 212.68, 457.50], ["TopMetal1", 288.28, 457.50], ["TopMetal1", 363.88, 457.50], ["TopMetal1", 439.48, 457.50], ["TopMetal1", 515.08, 457.50], ["TopMetal1", 590.68, 457.50], ["TopMetal1", 666.28, 457.50],
+  ["TopMetal1", 741.88, 457.50], ["TopMetal1", 817.48, 457.50], ["TopMetal1", 893.08, 457.50], ["TopMetal1", 968.68, 457.50], ["TopMetal1", 1044.28, 457.50], ["TopMetal1", 1119.88, 457.50], ["TopMetal1", 1195.48, 457.50], ["TopMetal1", 1271.08, 457.50], ["TopMetal1", 1346.68, 457.50],
+  ["TopMetal1", 1422.28, 457.50], ["TopMetal1", 1497.88, 457.50], ["TopMetal1", 1573.48, 457.50], ["TopMetal1", 1649.08, 457.50], ["TopMetal1", 1724.68, 457.50], ["TopMetal1", 1800.28, 457.50], ["TopMetal1", 1875.88, 457.50],
+  ["TopMetal1", 61.48, 597.50], ["TopMetal1", 137.08, 597.50], ["TopMetal1", 212.68, 597.50], ["TopMetal1", 288.28, 597.50], ["TopMetal1", 363.88, 597.50], ["TopMetal1", 439.48, 597.50], ["TopMetal1", 515.08, 597.50], ["TopMetal1", 590.68, 597.50], ["TopMetal1", 666.28, 597.50],
+  ["TopMetal1", 741.88, 597.50], ["TopMetal1", 817.48, 597.50], ["TopMetal1", 893.08, 597.50], ["TopMetal1", 968.68, 597.50], ["TopMetal1", 1044.28, 597.50], ["TopMetal1", 1119.88, 597.50], ["TopMetal1", 1195.48, 597.50], ["TopMetal1", 1271.08, 597.50], ["TopMetal1", 1346.68, 597.50],
+  ["TopMetal1", 1422.28, 597.50], ["TopMetal1", 1497.88, 597.50], ["TopMetal1", 1573.48, 597.50], ["TopMetal1", 1649.08, 597.50], ["TopMetal1", 1724.68, 597.50], ["TopMetal1", 1800.28, 597.50], ["TopMetal1", 1875.88, 597.50],
+  ["TopMetal1", 61.48, 737.50], ["TopMetal1", 137.08, 737.50], ["TopMetal1", 212.68, 737.50], ["TopMetal1", 288.28, 737.50], ["TopMetal1", 363.88, 737.50], ["TopMetal1", 439.48, 737.50], ["TopMetal1", 515.08, 737.50], ["TopMetal1", 590.68, 737.50], ["TopMetal1", 666.28, 737.50],
+  ["TopMetal1", 741.88, 737.50], ["TopMetal1", 817.48, 737.50], ["TopMetal1", 893.08, 737.50], ["TopMetal1", 968.68, 737.50], ["TopMetal1", 1044.28, 737.50], ["TopMetal1", 1119.88, 737.50], ["TopMetal1", 1195.48, 737.50], ["TopMetal1", 1271.08, 737.50], ["TopMetal1", 1346.68, 737.50],
+  ["TopMetal1", 1422.28, 737.50], ["TopMetal1", 1497.88, 737.50], ["TopMetal1", 1573.48, 737.50], ["TopMetal1", 1649.08, 737.50], ["TopMetal1", 1724.68, 737.50], ["TopMetal1", 1800.28, 737.50], ["TopMetal1", 1875.88, 737.50],
+  ["TopMetal1", 61.48, 877.50], ["TopMetal1", 137.08, 877.50], ["TopMetal1", 212.68, 877.50], ["TopMetal1", 288.28, 877.50], ["TopMetal1", 363.88, 877.50], ["TopMetal1", 439.48, 877.50], ["TopMetal1", 515.08, 877.50], ["TopMetal1", 590.68, 877.50], ["TopMetal1", 666.28, 877.50],
+  ["TopMetal1", 741.88, 877.50], ["TopMetal1", 817.48, 877.50], ["TopMetal1", 893.08, 877.50], ["TopMetal1", 968.68, 877.50], ["TopMetal1", 1044.28, 877.50], ["TopMetal1", 1119.88, 877.50], ["TopMetal1", 1195.48, 877.50], ["TopMetal1", 1271.08, 877.50], ["TopMetal1", 1346.68, 877.50],
+  ["TopMetal1", 1422.28, 877.50], ["TopMetal1", 1497.88, 877.50], ["TopMetal1", 1573.48, 877.50], ["TopMetal1", 1649.08, 877.50], ["TopMetal1", 1724.68, 877.50], ["TopMetal1", 1800.28, 877.50], ["TopMetal1", 1875.88, 877.50]
 ]
 sources.VSS = [
-  ["TopMetal1", 23.68, 112.5], ["TopMetal1", 99.28, 112.5], ["TopMetal1", 174.88, 112.5], ["TopMetal1", 250.48, 112.5], ["TopMetal1", 326.08, 112.5], ["TopMetal1", 401.68, 112.5], ["TopMetal1", 477.28, 112.5], ["TopMetal1", 552.88, 112.5], ["TopMetal1", 628.48, 112.5],
-  ["TopMetal1", 704.08, 112.5], ["TopMetal1", 779.68, 112.5], ["TopMetal1", 855.28, 112.5], ["TopMetal1", 930.88, 112.5], ["TopMetal1", 1006.48, 112.5], ["TopMetal1", 1082.08, 112.5], ["TopMetal1", 1157.68, 112.5], ["TopMetal1", 1233.28, 112.5], ["TopMetal1", 1308.88, 112.5],
-  ["TopMetal1", 1384.48, 112.5], ["TopMetal1", 1460.08, 112.5], ["TopMetal1", 1535.68, 112.5], ["TopMetal1", 1611.28, 112.5], ["TopMetal1", 1686.88, 112.5], ["TopMetal1", 1762.48, 112.5], ["TopMetal1", 1838.08, 112.5], ["TopMetal1", 1913.68, 112.5], ["TopMetal1", 1989.28, 112.5],
-  ["TopMetal1", 23.68, 262.5], ["TopMetal1", 99.28, 262.5], ["TopMetal1", 174.88, 262.5], ["TopMetal1", 250.48, 262.5], ["TopMetal1", 326.08, 262.5], ["TopMetal1", 401.68, 262.5], ["TopMetal1", 477.28, 262.5], ["TopMetal1", 552.88, 262.5], ["TopMetal1", 628.48, 262.5],
-  ["TopMetal1", 704.08, 262.5], ["TopMetal1", 779.68, 262.5], ["TopMetal1", 855.28, 262.5], ["TopMetal1", 930.88, 262.5], ["TopMetal1", 1006.48, 262.5], ["TopMetal1", 1082.08, 262.5], ["TopMetal1", 1157.68, 262.5], ["TopMetal1", 1233.28, 262.5], ["TopMetal1", 1308.88, 262.5],
-  ["TopMetal1", 1384.48, 262.5], ["TopMetal1", 1460.08, 262.5], ["TopMetal1", 1535.68, 262.5], ["TopMetal1", 1611.28, 262.5], ["TopMetal1", 1686.88, 262.5], ["TopMetal1", 1762.48, 262.5], ["TopMetal1", 1838.08, 262.5], ["TopMetal1", 1913.68, 262.5], ["TopMetal1", 1989.28, 262.5],
-  ["TopMetal1", 23.68, 412.5], ["TopMetal1", 99.28, 412.5], ["TopMetal1", 174.88, 412.5], ["TopMetal1", 250.48, 412.5], ["TopMetal1", 326.08, 412.5], ["TopMetal1", 401.68, 412.5], ["TopMetal1", 477.28, 412.5], ["TopMetal1", 552.88, 412.5], ["TopMetal1", 628.48, 412.5],
-  ["TopMetal1", 704.08, 412.5], ["TopMetal1", 779.68, 412.5], ["TopMetal1", 855.28, 412.5], ["TopMetal1", 930.88, 412.5], ["TopMetal1", 1006.48, 412.5], ["TopMetal1", 1082.08, 412.5], ["TopMetal1", 1157.68, 412.5], ["TopMetal1", 1233.28, 412.5], ["TopMetal1", 1308.88, 412.5],
-  ["TopMetal1", 1384.48, 412.5], ["TopMetal1", 1460.08, 412.5], ["TopMetal1", 1535.68, 412.5], ["TopMetal1", 1611.28, 412.5], ["TopMetal1", 1686.88, 412.5], ["TopMetal1", 1762.48, 412.5], ["TopMetal1", 1838.08, 412.5], ["TopMetal1", 1913.68, 412.5], ["TopMetal1", 1989.28, 412.5],
-  ["TopMetal1", 23.68, 562.5], ["TopMetal1", 99.28, 562.5], ["TopMetal1", 174.88, 562.5], ["TopMetal1", 250.48, 562.5], ["TopMetal1", 326.08, 562.5], ["TopMetal1", 401.68, 562.5], ["TopMetal1", 477.28, 562.5], ["TopMetal1", 552.88, 562.5], ["TopMetal1", 628.48, 562.5],
-  ["TopMetal1", 704.08, 562.5], ["TopMetal1", 779.68, 562.5], ["TopMetal1", 855.28, 562.5], ["TopMetal1", 930.88, 562.5], ["TopMetal1", 1006.48, 562.5], ["TopMetal1", 1082.08, 562.5], ["TopMetal1", 1157.68, 562.5], ["TopMetal1", 1233.28, 562.5], ["TopMetal1", 1308.88, 562.5],
-  ["TopMetal1", 1384.48, 562.5], ["TopMetal1", 1460.08, 562.5], ["TopMetal1", 1535.68, 562.5], ["TopMetal1", 1611.28, 562.5], ["TopMetal1", 1686.88, 562.5], ["TopMetal1", 1762.48, 562.5], ["TopMetal1", 1838.08, 562.5], ["TopMetal1", 1913.68, 562.5], ["TopMetal1", 1989.28, 562.5],
-  ["TopMetal1", 23.68, 712.5], ["TopMetal1", 99.28, 712.5], ["TopMetal1", 174.88, 712.5], ["TopMetal1", 250.48, 712.5], ["TopMetal1", 326.08, 712.5], ["TopMetal1", 401.68, 712.5], ["TopMetal1", 477.28, 712.5], ["TopMetal1", 552.88, 712.5], ["TopMetal1", 628.48, 712.5],
-  ["TopMetal1", 704.08, 712.5], ["TopMetal1", 779.68, 712.5], ["TopMetal1", 855.28, 712.5], ["TopMetal1", 930.88, 712.5], ["TopMetal1", 1006.48, 712.5], ["TopMetal1", 1082.08, 712.5], ["TopMetal1", 1157.68, 712.5], ["TopMetal1", 1233.28, 712.5], ["TopMetal1", 1308.88, 712.5],
-  ["TopMetal1", 1384.48, 712.5], ["TopMetal1", 1460.08, 712.5], ["TopMetal1", 1535.68, 712.5], ["TopMetal1", 1611.28, 712.5], ["TopMetal1", 1686.88, 712.5], ["TopMetal1", 1762.48, 712.5], ["TopMetal1", 1838.08, 712.5], ["TopMetal1", 1913.68, 712.5], ["TopMetal1", 1989.28, 712.5],
-  ["TopMetal1", 23.68, 862.5], ["TopMetal1", 99.28, 862.5], ["TopMetal1", 174.88, 862.5], ["TopMetal1", 250.48, 862.5], ["TopMetal1", 326.08, 862.5], ["TopMetal1", 401.68, 862.5], ["TopMetal1", 477.28, 862.5], ["TopMetal1", 552.88, 862.5], ["TopMetal1", 628.48, 862.5],
-  ["TopMetal1", 704.08, 862.5], ["TopMetal1", 779.68, 862.5], ["TopMetal1", 855.28, 862.5], ["TopMetal1", 930.88, 862.5], ["TopMetal1", 1006.48, 862.5], ["TopMetal1", 1082.08, 862.5], ["TopMetal1", 1157.68, 862.5], ["TopMetal1", 1233.28, 862.5], ["TopMetal1", 1308.88, 862.5],
-  ["TopMetal1", 1384.48, 862.5], ["TopMetal1", 1460.08, 862.5], ["TopMetal1", 1535.68, 862.5], ["TopMetal1", 1611.28, 862.5], ["TopMetal1", 1686.88, 862.5], ["TopMetal1", 1762.48, 862.5], ["TopMetal1", 1838.08, 862.5], ["TopMetal1", 1913.68, 862.5], ["TopMetal1", 1989.28, 862.5],
-  ["TopMetal1", 23.68, 1012.5], ["TopMetal1", 99.28, 1012.5], ["TopMetal1", 174.88, 1012.5], ["TopMetal1", 250.48, 1012.5], ["TopMetal1", 326.08, 1012.5], ["TopMetal1", 401.68, 1012.5], ["TopMetal1", 477.28, 1012.5], ["TopMetal1", 552.88, 1012.5], ["TopMetal1", 628.48, 1012.5],
-  ["TopMetal1", 704.08, 1012.5], ["TopMetal1", 779.68, 1012.5], ["TopMetal1", 855.28, 1012.5], ["TopMetal1", 930.88, 1012.5], ["TopMetal1", 1006.48, 1012.5], ["TopMetal1", 1082.08, 1012.5], ["TopMetal1", 1157.68, 1012.5], ["TopMetal1", 1233.28, 1012.5], ["TopMetal1", 1308.88, 1012.5],
-  ["TopMetal1", 1384.48, 1012.5], ["TopMetal1", 1460.08, 1012.5], ["TopMetal1", 1535.68, 1012.5], ["TopMetal1", 1611.28, 1012.5], ["TopMetal1", 1686.88, 1012.5], ["TopMetal1", 1762.48, 1012.5], ["TopMetal1", 1838.08, 1012.5], ["TopMetal1", 1913.68, 1012.5], ["TopMetal1", 1989.28, 1012.5]
+  ["TopMetal1", 23.68, 107.50], ["TopMetal1", 99.28, 107.50], ["TopMetal1", 174.88, 107.50], ["TopMetal1", 250.48, 107.50], ["TopMetal1", 326.08, 107.50], ["TopMetal1", 401.68, 107.50], ["TopMetal1", 477.28, 107.50], ["TopMetal1", 552.88, 107.50], ["TopMetal1", 628.48, 107.50],
+  ["TopMetal1", 704.08, 107.50], ["TopMetal1", 779.68, 107.50], ["TopMetal1", 855.28, 107.50], ["TopMetal1", 930.88, 107.50], ["TopMetal1", 1006.48, 107.50], ["TopMetal1", 1082.08, 107.50], ["TopMetal1", 1157.68, 107.50], ["TopMetal1", 1233.28, 107.50], ["TopMetal1", 1308.88, 107.50],
+  ["TopMetal1", 1384.48, 107.50], ["TopMetal1", 1460.08, 107.50], ["TopMetal1", 1535.68, 107.50], ["TopMetal1", 1611.28, 107.50], ["TopMetal1", 1686.88, 107.50], ["TopMetal1", 1762.48, 107.50], ["TopMetal1", 1838.08, 107.50], ["TopMetal1", 1913.68, 107.50],
+  ["TopMetal1", 23.68, 247.50], ["TopMetal1", 99.28, 247.50], ["TopMetal1", 174.88, 247.50], ["TopMetal1", 250.48, 247.50], ["TopMetal1", 326.08, 247.50], ["TopMetal1", 401.68, 247.50], ["TopMetal1", 477.28, 247.50], ["TopMetal1", 552.88, 247.50], ["TopMetal1", 628.48, 247.50],
+  ["TopMetal1", 704.08, 247.50], ["TopMetal1", 779.68, 247.50], ["TopMetal1", 855.28, 247.50], ["TopMetal1", 930.88, 247.50], ["TopMetal1", 1006.48, 247.50], ["TopMetal1", 1082.08, 247.50], ["TopMetal1", 1157.68, 247.50], ["TopMetal1", 1233.28, 247.50], ["TopMetal1", 1308.88, 247.50],
+  ["TopMetal1", 1384.48, 247.50], ["TopMetal1", 1460.08, 247.50], ["TopMetal1", 1535.68, 247.50], ["TopMetal1", 1611.28, 247.50], ["TopMetal1", 1686.88, 247.50], ["TopMetal1", 1762.48, 247.50], ["TopMetal1", 1838.08, 247.50], ["TopMetal1", 1913.68, 247.50],
+  ["TopMetal1", 23.68, 387.50], ["TopMetal1", 99.28, 387.50], ["TopMetal1", 174.88, 387.50], ["TopMetal1", 250.48, 387.50], ["TopMetal1", 326.08, 387.50], ["TopMetal1", 401.68, 387.50], ["TopMetal1", 477.28, 387.50], ["TopMetal1", 552.88, 387.50], ["TopMetal1", 628.48, 387.50],
+  ["TopMetal1", 704.08, 387.50], ["TopMetal1", 779.68, 387.50], ["TopMetal1", 855.28, 387.50], ["TopMetal1", 930.88, 387.50], ["TopMetal1", 1006.48, 387.50], ["TopMetal1", 1082.08, 387.50], ["TopMetal1", 1157.68, 387.50], ["TopMetal1", 1233.28, 387.50], ["TopMetal1", 1308.88, 387.50],
+  ["TopMetal1", 1384.48, 387.50], ["TopMetal1", 1460.08, 387.50], ["TopMetal1", 1535.68, 387.50], ["TopMetal1", 1611.28, 387.50], ["TopMetal1", 1686.88, 387.50], ["TopMetal1", 1762.48, 387.50], ["TopMetal1", 1838.08, 387.50], ["TopMetal1", 1913.68, 387.50],
+  ["TopMetal1", 23.68, 527.50], ["TopMetal1", 99.28, 527.50], ["TopMetal1", 174.88, 527.50], ["TopMetal1", 250.48, 527.50], ["TopMetal1", 326.08, 527.50], ["TopMetal1", 401.68, 527.50], ["TopMetal1", 477.28, 527.50], ["TopMetal1", 552.88, 527.50], ["TopMetal1", 628.48, 527.50],
+  ["TopMetal1", 704.08, 527.50], ["TopMetal1", 779.68, 527.50], ["TopMetal1", 855.28, 527.50], ["TopMetal1", 930.88, 527.50], ["TopMetal1", 1006.48, 527.50], ["TopMetal1", 1082.08, 527.50], ["TopMetal1", 1157.68, 527.50], ["TopMetal1", 1233.28, 527.50], ["TopMetal1", 1308.88, 527.50],
+  ["TopMetal1", 1384.48, 527.50], ["TopMetal1", 1460.08, 527.50], ["TopMetal1", 1535.68, 527.50], ["TopMetal1", 1611.28, 527.50], ["TopMetal1", 1686.88, 527.50], ["TopMetal1", 1762.48, 527.50], ["TopMetal1", 1838.08, 527.50], ["TopMetal1", 1913.68, 527.50],
+  ["TopMetal1", 23.68, 667.50], ["TopMetal1", 99.28, 667.50], ["TopMetal1", 174.88, 667.50], ["TopMetal1", 250.48, 667.50], ["TopMetal1", 326.08, 667.50], ["TopMetal1", 401.68, 667.50], ["TopMetal1", 477.28, 667.50], ["TopMetal1", 552.88, 667.50], ["TopMetal1", 628.48, 667.50],
+  ["TopMetal1", 704.08, 667.50], ["TopMetal1", 779.68, 667.50], ["TopMetal1", 855.28, 667.50], ["TopMetal1", 930.88, 667.50], ["TopMetal1", 1006.48, 667.50], ["TopMetal1", 1082.08, 667.50], ["TopMetal1", 1157.68, 667.50], ["TopMetal1", 1233.28, 667.50], ["TopMetal1", 1308.88, 667.50],
+  ["TopMetal1", 1384.48, 667.50], ["TopMetal1", 1460.08, 667.50], ["TopMetal1", 1535.68, 667.50], ["TopMetal1", 1611.28, 667.50], ["TopMetal1", 1686.88, 667.50], ["TopMetal1", 1762.48, 667.50], ["TopMetal1", 1838.08, 667.50], ["TopMetal1", 1913.68, 667.50],
+  ["TopMetal1", 23.68, 807.50], ["TopMetal1", 99.28, 807.50], ["TopMetal1", 174.88, 807.50], ["TopMetal1", 250.48, 807.50], ["TopMetal1", 326.08, 807.50], ["TopMetal1", 401.68, 807.50], ["TopMetal1", 477.28, 807.50], ["TopMetal1", 552.88, 807.50], ["TopMetal1", 628.48, 807.50],
+  ["TopMetal1", 704.08, 807.50], ["TopMetal1", 779.68, 807.50], ["TopMetal1", 855.28, 807.50], ["TopMetal1", 930.88, 807.50], ["TopMetal1", 1006.48, 807.50], ["TopMetal1", 1082.08, 807.50], ["TopMetal1", 1157.68, 807.50], ["TopMetal1", 1233.28, 807.50], ["TopMetal1", 1308.88, 807.50],
+  ["TopMetal1", 1384.48, 807.50], ["TopMetal1", 1460.08, 807.50], ["TopMetal1", 1535.68, 807.50], ["TopMetal1", 1611.28, 807.50], ["TopMetal1", 1686.88, 807.50], ["TopMetal1", 1762.48, 807.50], ["TopMetal1", 1838.08, 807.50], ["TopMetal1", 1913.68, 807.50],
+  ["TopMetal1", 23.68, 947.50], ["TopMetal1", 99.28, 947.50], ["TopMetal1", 174.88, 947.50], ["TopMetal1", 250.48, 947.50], ["TopMetal1", 326.08, 947.50], ["TopMetal1", 401.68, 947.50], ["TopMetal1", 477.28, 947.50], ["TopMetal1", 552.88, 947.50], ["TopMetal1", 628.48, 947.50],
+  ["TopMetal1", 704.08, 947.50], ["TopMetal1", 779.68, 947.50], ["TopMetal1", 855.28, 947.50], ["TopMetal1", 930.88, 947.50], ["TopMetal1", 1006.48, 947.50], ["TopMetal1", 1082.08, 947.50], ["TopMetal1", 1157.68, 947.50], ["TopMetal1", 1233.28, 947.50], ["TopMetal1", 1308.88, 947.50],
+  ["TopMetal1", 1384.48, 947.50], ["TopMetal1", 1460.08, 947.50], ["TopMetal1", 1535.68, 947.50], ["TopMetal1", 1611.28, 947.50], ["TopMetal1", 1686.88, 947.50], ["TopMetal1", 1762.48, 947.50], ["TopMetal1", 1838.08, 947.50], ["TopMetal1", 1913.68, 947.50]
 ]
+# END OF FEED POINTS
 
 # STRUCTURE
 [[allow]]
