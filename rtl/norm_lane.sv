@@ -475,9 +475,37 @@ module norm_lane
         );
       end
 
-      always_ff @(posedge stage_clk[k+2]) begin
-        u <= u_next;
-        v <= v_next;
+      if (k == 0) begin : g_register
+        // The first stage rotates a constant, so a state bit either is the
+        // same under both directions or follows them. Only the latter are
+        // registers.
+        localparam logic [ROTATE_WIDTH-1:0] START = ROTATE_WIDTH'(ROTATE_START);
+        localparam logic [ROTATE_WIDTH-1:0] ADDED = START + (START >> SECOND);
+        localparam logic [ROTATE_WIDTH-1:0] SUBTRACTED = START - (START >> SECOND);
+
+        for (genvar b = 0; b < ROTATE_WIDTH; b++) begin : g_bit
+          if (ADDED[b] == SUBTRACTED[b]) begin : g_constant
+            assign u[b] = ADDED[b];
+            assign v[b] = ADDED[b];
+          end else begin : g_follow
+            always_ff @(posedge stage_clk[k+2]) begin
+              u[b] <= u_next[b];
+              v[b] <= v_next[b];
+            end
+          end
+        end
+
+`ifndef SYNTHESIS
+        always_comb begin
+          assert (u_add == ADDED && v_add == ADDED && u_subtract == SUBTRACTED && v_subtract == SUBTRACTED)
+            else $error("first rotation sums differ from their constants");
+        end
+`endif
+      end else begin : g_register
+        always_ff @(posedge stage_clk[k+2]) begin
+          u <= u_next;
+          v <= v_next;
+        end
       end
     end else begin : g_final
       // ROUNDING, CLAMP AND UNFOLD

@@ -46,6 +46,19 @@ module output_stage
 
   localparam logic [PRODUCT_WIDTH-1:0] BOOTH_OFFSET = booth_offset();
 
+  // Bits of the offset row that some pass shift changes. The others are
+  // constants and are not registered.
+  function automatic logic [PRODUCT_WIDTH-1:0] offset_varying();
+    logic [PRODUCT_WIDTH-1:0] varying;
+    varying = '0;
+    for (int shift = 0; shift < 2 ** SHIFT_WIDTH; shift++) begin
+      varying = varying | (BOOTH_OFFSET ^ (BOOTH_OFFSET + ((PRODUCT_WIDTH'(1) << shift) >> 1)));
+    end
+    return varying;
+  endfunction
+
+  localparam logic [PRODUCT_WIDTH-1:0] OFFSET_VARYING = offset_varying();
+
   // PASS READ SEQUENCE
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -76,8 +89,23 @@ module output_stage
       pixel_mode <= pass_mode;
       pixel_shift <= pass_shift;
       pixel_tile <= tile_count;
-      offset_row <= BOOTH_OFFSET + ((PRODUCT_WIDTH'(1) << pass_shift) >> 1);
       saturation_mask <= {PRODUCT_WIDTH{1'b1}} << ({1'b0, pass_shift} + 6'd16);
+    end
+  end
+
+  logic [PRODUCT_WIDTH-1:0] offset_next;
+
+  assign offset_next = BOOTH_OFFSET + ((PRODUCT_WIDTH'(1) << pass_shift) >> 1);
+
+  for (genvar b = 0; b < PRODUCT_WIDTH; b++) begin : g_offset_bit
+    if (OFFSET_VARYING[b]) begin : g_register
+      always_ff @(posedge clk) begin
+        if (pass_start) begin
+          offset_row[b] <= offset_next[b];
+        end
+      end
+    end else begin : g_constant
+      assign offset_row[b] = BOOTH_OFFSET[b];
     end
   end
 
