@@ -483,17 +483,29 @@ module norm_lane
         localparam logic [ROTATE_WIDTH-1:0] ADDED = START + (START >> SECOND);
         localparam logic [ROTATE_WIDTH-1:0] SUBTRACTED = START - (START >> SECOND);
 
+        wire [ROTATE_WIDTH-1:0] held_u;
+        wire [ROTATE_WIDTH-1:0] held_v;
+
         for (genvar b = 0; b < ROTATE_WIDTH; b++) begin : g_bit
           if (ADDED[b] == SUBTRACTED[b]) begin : g_constant
-            assign u[b] = ADDED[b];
-            assign v[b] = ADDED[b];
+            assign held_u[b] = ADDED[b];
+            assign held_v[b] = ADDED[b];
           end else begin : g_follow
+            logic u_bit;
+            logic v_bit;
+
             always_ff @(posedge stage_clk[k+2]) begin
-              u[b] <= u_next[b];
-              v[b] <= v_next[b];
+              u_bit <= u_next[b];
+              v_bit <= v_next[b];
             end
+
+            assign held_u[b] = u_bit;
+            assign held_v[b] = v_bit;
           end
         end
+
+        assign u = held_u;
+        assign v = held_v;
 
 `ifndef SYNTHESIS
         always_comb begin

@@ -94,20 +94,27 @@ module output_stage
   end
 
   logic [PRODUCT_WIDTH-1:0] offset_next;
+  wire  [PRODUCT_WIDTH-1:0] offset_bits;
 
   assign offset_next = BOOTH_OFFSET + ((PRODUCT_WIDTH'(1) << pass_shift) >> 1);
 
   for (genvar b = 0; b < PRODUCT_WIDTH; b++) begin : g_offset_bit
     if (OFFSET_VARYING[b]) begin : g_register
+      logic offset_bit;
+
       always_ff @(posedge clk) begin
         if (pass_start) begin
-          offset_row[b] <= offset_next[b];
+          offset_bit <= offset_next[b];
         end
       end
+
+      assign offset_bits[b] = offset_bit;
     end else begin : g_constant
-      assign offset_row[b] = BOOTH_OFFSET[b];
+      assign offset_bits[b] = BOOTH_OFFSET[b];
     end
   end
+
+  assign offset_row = offset_bits;
 
   // STAGE VALID BITS
   logic [8:1] stage_valid;   // bit k is high while stage k computes a pixel
