@@ -20,7 +20,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
 MODES = func shift flow
 
 .PHONY: synth floorplan place cts route finish global-place global-route ci-flow ci \
-        check-floorplan check-constraints clean-flow flow eco signoff signoff-run views
+        check-floorplan check-constraints clean-flow flow $(ECO_ROUNDS) signoff signoff-run views picture
 
 # FLOW STAGES
 synth floorplan place cts route finish:
@@ -33,26 +33,32 @@ global-route:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 # ECO
-# A scripted repair of the routed database. It writes the fill stage of a
+# Each round repairs the routed database of the stage before it, timed with
+# sign-off's extraction of that database, and writes the fill stage of a flow
 # variant of its own, whose final report and GDS steps then finish it.
-ECO_TAIL = ihp-sg13g2/howrah_pci/eco
-ECO_RESULTS = $(FLOW_BUILD)/results/$(ECO_TAIL)
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_ROUNDS = eco eco_2 eco_3
+eco_source_eco = base
+eco_source_eco_2 = eco
+eco_source_eco_3 = eco_2
+FINAL_STAGE = eco_3
+FINAL_ODB = $(FLOW_BUILD)/results/ihp-sg13g2/howrah_pci/$(FINAL_STAGE)/6_final.odb
 
-ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs_variant = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  FLOW_VARIANT=eco \
+  FLOW_VARIANT=$(1) \
   WORK_HOME=$(FLOW_BUILD) \
-  OBJECTS_DIR=$(FLOW_BUILD)/objects/$(ECO_TAIL) \
-  RESULTS_DIR=$(ECO_RESULTS) \
-  LOG_DIR=$(FLOW_BUILD)/logs/$(ECO_TAIL) \
-  REPORTS_DIR=$(FLOW_BUILD)/reports/$(ECO_TAIL) \
-  ECO_SOURCE=$(RESULTS) \
+  OBJECTS_DIR=$(FLOW_BUILD)/objects/ihp-sg13g2/howrah_pci/$(1) \
+  RESULTS_DIR=$(FLOW_BUILD)/results/ihp-sg13g2/howrah_pci/$(1) \
+  LOG_DIR=$(FLOW_BUILD)/logs/ihp-sg13g2/howrah_pci/$(1) \
+  REPORTS_DIR=$(FLOW_BUILD)/reports/ihp-sg13g2/howrah_pci/$(1) \
+  ECO_SOURCE=$(FLOW_BUILD)/results/ihp-sg13g2/howrah_pci/$(2) \
+  ECO_PARASITICS=$(CURDIR)/build/signoff/$(2)/parasitics \
   NUM_CORES=$(NUM_CORES)
 
-eco:
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_ECO) do-6_report do-gds
+$(ECO_ROUNDS):
+	signoff run signoff/howrah_pci.toml -D stage=$(eco_source_$@) --only parasitics --out build/signoff/$(eco_source_$@)
+	$(call orfs_variant,$@,$(eco_source_$@)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs_variant,$@,$(eco_source_$@)) do-6_report do-gds
 
 # Whole build to the final GDS, with the RTL it started from
 flow:
@@ -60,6 +66,8 @@ flow:
 	{ git rev-parse HEAD; git diff --stat HEAD -- rtl; md5sum rtl/*.sv; } > $(FLOW_BUILD)/rtl_state.txt
 	$(ORFS) finish
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco_2
+	$(MAKE) --no-print-directory eco_3
 
 # CHECKS
 check-floorplan:
@@ -87,10 +95,11 @@ ci: ci-flow
 # join this list.
 SIGNOFF_CHECKS = check-floorplan check-constraints check-own
 
-# Every step runs, and the target fails if any of them failed.
+# Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS
+# can add --record, which writes the run's figures to runs/signoff.csv.
 signoff-run:
 	@status=0; \
-	signoff run -j $(NUM_CORES) signoff/howrah_pci.toml --out build/signoff/howrah_pci || status=1; \
+	signoff run -j $(NUM_CORES) signoff/howrah_pci.toml --out build/signoff/howrah_pci $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check PLACED=$(FINAL_ODB) || status=1; \
 	done; \
@@ -104,11 +113,17 @@ signoff:
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 
+# LAYOUT PICTURE
+# The picture in the README, from the database that sign-off reads.
+picture:
+	ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+
 # HAND-OFF VIEWS
 # Each Liberty model is written in a session of its own corner. The views come
 # from the database that sign-off reads.
 VIEWS = $(CURDIR)/build/views
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
+VIEWS_ODB ?= $(FINAL_ODB)
 
 views:
 	mkdir -p $(VIEWS)

@@ -98,28 +98,33 @@ check-constraints   each SDC read without error and nothing unconstrained
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 125cada, the three-lane design that
-every run from r05 on was built from. The runs since then asked for no RTL
-change. The setup misses of r05 and r06 lie in the vectoring adders of the lanes
-and of the output stage, and are being closed in the flow (repair margins,
-removal of repair buffer chains, clock skew trim and the ECO stage). A later RTL
-change needs a reason from a report, a review finding or a failing test, and is
-recorded in runs/ with that reason. CI runs the coverage check on every
-landing.
+The RTL is frozen as it stands at commit 0da4b30. The only change since the
+three-lane RTL of 125cada came from the sign-off rtl check on r06: registers
+that hold constants (bits of the first rotation state and the top bits of the
+Booth offset row) are constants in the RTL now, because synthesis removes them
+and the proof then finds no partner. Commit 0da4b30 then gave each remaining
+bit a register of its own, which Icarus needs for the four-state check. The setup misses of r05 and r06 lie in the
+output stage's vectoring adders and its nets round the accumulator pair, and
+are closed in the flow (repair margins, removal of repair buffer chains, clock
+skew trim and the ECO stage on sign-off's parasitics). A later RTL change needs
+a reason from a report, a review finding or a failing test, and is recorded in
+runs/ with that reason. CI runs the coverage check on every landing.
 
 The outline that joins the limits at the freeze follows from the floorplan
-database of r06:
+database of r07, the first run of the frozen RTL:
 
 =====================================  ==============================
 Quantity                               Value
 =====================================  ==============================
-Cell area after scan replacement       521,300.7 um2 (37,465 cells)
+Cell area after scan replacement       519,168.8 um2 (37,160 cells)
 SRAM area (eight macros)               481,353.6 um2
-Core area at 54% utilization           1,856,767 um2
-Core outline at about 2:1              1927.20 x 963.90 um (4015 sites, 255 rows)
+Core area at 54% utilization           1,852,819 um2
+Core outline at 2:1 for exactly 54%    1925.0 x 962.5 um
+Core outline on the site grid          1927.20 x 963.90 um (4015 sites, 255 rows)
 Die outline                            1947.36 x 986.58 um
-Utilization of that core               53.97%
+Utilization of that core               53.86%
 =====================================  ==============================
 
 The cell area counts every standard cell of the netlist after scan replacement,
-tie cells included, and leaves out tap cells.
+tie cells included, and leaves out tap cells. The core on the site grid is the
+one the flow uses, within the specification's 54% +- 1 point.

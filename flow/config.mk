@@ -87,8 +87,9 @@ export MIN_BUFFER_CHAIN = 3
 export FLOW_SDC = $(CONSTRAINTS_DIR)/flow.sdc
 
 # Spread of the clk_core registers' arrivals that the tree trim aims at, in
-# ns at the slow corner, below the 0.3 ns allowed once routed.
-export CLOCK_SKEW_TARGET = 0.22
+# ns at the slow corner. A target of 0.22 ns routed to 0.303 ns on r06,
+# against 0.3 ns allowed.
+export CLOCK_SKEW_TARGET = 0.18
 
 # SRAM clock pins lead the registers' mean arrival by this much at the slow
 # corner, in ns, which gives the read data room and eases SRAM input hold.
@@ -111,9 +112,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO
-# Read data that travels farther than this from an SRAM pin, in um, gets a
-# buffer at the pin. The repair margins are in percent and ns.
-export SRAM_OUTPUT_REACH = 50
-export ECO_SLEW_MARGIN = 15
-export ECO_CAP_MARGIN = 15
-export ECO_HOLD_MARGIN = 0.1
+# The ECO times the routed block with sign-off's extraction. Its margins cover
+# the routing after the repair: setup and hold in ns, slew and capacitance in
+# percent.
+export ECO_SETUP_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 30

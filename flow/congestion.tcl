@@ -11,17 +11,17 @@ set core [$block getCoreArea]
 set edge_depth [ord::microns_to_dbu 30.0]
 
 # Regions as {name x0 y0 x1 y1}
-# Every SRAM's pins face the middle of the core.
+# Each SRAM's pin region lies on the edge that holds its clock pin.
 set regions [list [list core [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 set coherent [[sram_instance {u_acc_coherent}] getBBox]
 set phase [[sram_instance {u_acc_phase}] getBBox]
 lappend regions [list accumulator_channel [$phase xMin] [$phase yMax] [$phase xMax] [$coherent yMin]]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  set pin [[$inst findITerm A_CLK] getBBox]
   set name "[plain_name $inst] pins"
-  if {[$box yMin] > $middle} {
+  if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
     lappend regions [list $name [$box xMin] [expr {[$box yMin] - $edge_depth}] [$box xMax] [$box yMin]]
   } else {
     lappend regions [list $name [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $edge_depth}]]

@@ -106,7 +106,12 @@ foreach x [lsort -integer [dict keys $columns]] {
   [$trunk findITerm X] connect $feed
   foreach inst [dict get $columns $x] {
     set box [[$inst findITerm A_CLK] getBBox]
-    set y [expr {[$box yMin] > $middle ? [$box yMin] - $halo - 2 * $row_height : [$box yMax] + $halo + $row_height}]
+    set outline [$inst getBBox]
+    if {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax]} {
+      set y [expr {[$outline yMin] - $halo - 2 * $row_height}]
+    } else {
+      set y [expr {[$outline yMax] + $halo + $row_height}]
+    }
     set name [string map {\\ {} . _ [ _ ] _} [plain_name $inst]]
     set leaf [place_cell sg13g2_buf_8 clk_core_sram_leaf_$name $x $y]
     [$leaf findITerm A] connect $feed
@@ -144,8 +149,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
   dict for {net time} $leaf_arrival {
     if {$time >= $floor || [$net getFirstOutput] eq "NULL"} continue
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
+    # The buffer goes to the middle of its registers, since a leaf net can
+    # run a long way from its driver (one ran 300 um on r06).
+    set sinks [dict get $leaf_sinks $net]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 2}]] / [llength $sinks]}]
     set buffer [place_cell sg13g2_buf_4 clk_core_trim_$trimmed $x $y]
     set leaf [clock_net clk_core_trim_net_$trimmed]
     foreach sink [dict get $leaf_sinks $net] {

@@ -8,81 +8,48 @@ read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
-# The repair starts from the routed block's extracted wires, written by the
-# flow's final report. Nets the repair changes get estimates.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
-}
-
-set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
-foreach corner $::env(CORNERS) {
-  set scene [sta::find_scene $corner]
-  puts $report [format "%-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns" $corner \
-    [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
-    [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-}
-close $report
-puts [exec cat $::env(REPORTS_DIR)/6_0_eco.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
-
-# REPAIR
+# The repair times the block with sign-off's own extraction of the database it
+# starts from, one SPEF a corner, and so starts from sign-off's slack. A global
+# route gives the nets that the repair changes their estimates.
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
 }
 remove_fillers
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 
-# SRAM read data
-# The SRAM outputs allow 64 fF, and read data that travels more than
-# SRAM_OUTPUT_REACH from its pin gets a buffer beside the pin, just outside
-# the keep-out, that drives the rest of the net.
-set reach [ord::microns_to_dbu $::env(SRAM_OUTPUT_REACH)]
-set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-set buffered 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {![$pin isOutputSignal] || $net eq "NULL"} continue
-    lassign [$pin getAvgXY] found x y
-    set far 0
-    foreach load [$net getITerms] {
-      lassign [$load getAvgXY] found load_x load_y
-      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
-    }
-    if {$far <= $reach} continue
-    set y [expr {$y > $middle ? $y - $halo - 2 * $row_height : $y + $halo + $row_height}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] sram_read_buffer_$buffered]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block sram_read_net_$buffered]
-    foreach load [$net getITerms] {
-      if {$load ne $pin} {
-        $load disconnect
-        $load connect $branch
-      }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    incr buffered
+proc report_eco {stage} {
+  set report [open $::env(REPORTS_DIR)/6_0_eco.rpt a]
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-6s %-5s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
   }
+  close $report
 }
-puts "ECO: $buffered SRAM outputs buffered at the pin"
+file delete $::env(REPORTS_DIR)/6_0_eco.rpt
+report_eco before
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 
-# The sign-off corners read the wires up to 11% above the extraction that the
-# repair starts from, so slew, capacitance and hold get margins of their own.
+# REPAIR
+# Sign-off's slack needs only a margin for the routing that follows, which
+# moved setup by up to 0.36 ns and SRAM read data by up to 18 fF on r07.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
 repair_design_helper
-::repair_timing_without_chains
+repair_timing_helper
+report_eco after
+puts [exec cat $::env(REPORTS_DIR)/6_0_eco.rpt]
 
 # Cells the repair did not touch stay where they are, and only new and
 # resized cells are legalised.
@@ -109,7 +76,8 @@ puts "ECO: $changed cells added or resized"
 # The signal wiring is routed afresh. Kept wires stopped the detailed router
 # twice: it reads its own off-grid stubs at SRAM and port pins back as
 # non-orthogonal wires (DRT-1010), and with only the changed nets free it
-# stalled at about 240 markers next to the fixed wires.
+# stalled at about 240 markers next to the fixed wires. The incremental global
+# route stopped the repair (RSZ-0074), so the global route is a full one.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -7,7 +7,10 @@ source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 # repair is therefore skipped, and the design is routed again in full here.
 estimate_parasitics -global_routing
 repair_design_helper
-::repair_timing_without_chains
+::repair_timing_without_chains -placement {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+}
 detailed_placement
 check_placement -verbose
 global_connect

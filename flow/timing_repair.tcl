@@ -36,7 +36,10 @@ proc ::repair_buffer_chains {name_pattern min_chain} {
   return $chained
 }
 
-proc ::repair_timing_without_chains {} {
+# At global route, the routes of nets that a removal joins break the
+# parasitics update (GRT-0267), so the caller can name an estimate to switch
+# to for the removal, and a script that restores its own estimate after it.
+proc ::repair_timing_without_chains {{estimate ""} {restore ""}} {
   repair_timing_helper
   set chained [::repair_buffer_chains *rebuffer* $::env(MIN_BUFFER_CHAIN)]
   puts "Repair buffers in chains of $::env(MIN_BUFFER_CHAIN) or more: [llength $chained]"
@@ -49,7 +52,13 @@ proc ::repair_timing_without_chains {} {
     error "only [llength $cells] of [llength $chained] chained buffers found by name"
   }
   if {[llength $cells] > 0} {
+    if {$estimate ne ""} {
+      estimate_parasitics $estimate
+    }
     remove_buffers {*}$cells
+    if {$restore ne ""} {
+      uplevel #0 $restore
+    }
     repair_timing_helper -setup -skip_buffering
     repair_timing_helper -hold
   }

@@ -5,3 +5,7 @@ r03,e3e399d with the output stage mid-rework,4,detailed route,-9.01 (flow SDC),,
 r04,86febcc,4,global route (stopped),-0.391,-324.1,,0,,,"placed -0.22/-3.73, after the tree -0.02 with hold +0.02; 39,090 logic cells"
 r05,125cada,3,detailed route and final report,-0.10 (flow SDC),-0.10,-0.08,0,0,"599,873","utilization 53.97% at the floorplan, 58% routed; skew 0.397 ns slow"
 r05-eco,125cada,3,ECO re-route (stopped),,,,,"194,491 at iteration 0",,"the re-route lost the routed wiring; stopped"
+r06,f6495f7,3,whole sign-off after the ECO,-0.494 (sign-off),-4.614 (sign-off),0.085 (sign-off),0,0,"618,366","flow final -0.31; ECO -0.14 (flow); 24 sign-off checks pass, DRC and LVS clean"
+r06-skew,f6495f7,3,global route (stopped),-0.66 (before repair),-151.1,,0,,,"skew target 0.12 ns: no gain"
+r06-wide,f6495f7,3,global route (stopped),-0.64 (before repair),-140.4,,,,,"accumulator channel 320 um; GRT-0267 after the chain removal"
+r06-outward,f6495f7,3,global route (stopped),-0.44 (after repair),,,0,,,"accumulator pins facing outward: worse than -0.29"

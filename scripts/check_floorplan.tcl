@@ -291,7 +291,7 @@ proc next_in_chain {net} {
     set name [[$pin getMTerm] getName]
     if {$name eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {[$inst findITerm SCD] eq "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    } elseif {[$inst findITerm SCD] eq "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set output [$inst findITerm X]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[next_in_chain [$output getNet]]

@@ -4,7 +4,7 @@ write_verilog $::env(CHECK_DIR)/netlist.v
 
 # CHAIN LENGTHS
 # Each chain is followed from scan_in through scan data pins to scan_out,
-# through any buffers that repair put on the way.
+# through any buffers and hold delay cells that repair put on the way.
 proc next_pins {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -17,7 +17,7 @@ proc next_pins {net} {
     set inst [$pin getInst]
     if {[[$pin getMTerm] getName] eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend found {*}[next_pins $output]

@@ -2,10 +2,15 @@ include = "signoff/howrah_pci.limits.toml"
 design = "design.json"
 patience = 4
 
+# Each ECO round reads this configuration's parasitics of the database before
+# it (-D stage=base, eco, eco_2). Sign-off judges the last round's.
+[vars]
+stage = "eco_3"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/howrah_pci/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/howrah_pci/$stage/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/howrah_pci/$stage/6_final.gds"
 
 # MODES
 [[mode]]
