@@ -103,28 +103,31 @@ three-lane RTL of 125cada came from the sign-off rtl check on r06: registers
 that hold constants (bits of the first rotation state and the top bits of the
 Booth offset row) are constants in the RTL now, because synthesis removes them
 and the proof then finds no partner. Commit 0da4b30 then gave each remaining
-bit a register of its own, which Icarus needs for the four-state check. The setup misses of r05 and r06 lie in the
-output stage's vectoring adders and its nets round the accumulator pair, and
-are closed in the flow (repair margins, removal of repair buffer chains, clock
-skew trim and the ECO stage on sign-off's parasitics). A later RTL change needs
-a reason from a report, a review finding or a failing test, and is recorded in
-runs/ with that reason. CI runs the coverage check on every landing.
+bit a register of its own, which Icarus needs for the four-state check.
+
+The setup misses of r05 to r07 lay in the output stage's vectoring adders and
+its nets round the accumulator pair. The flow closed them without an RTL change
+(repair margins, removal of repair buffer chains, clock skew trim and ECO
+rounds on sign-off's parasitics), and setup is met at sign-off on r08. A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and is recorded in runs/ with that reason. CI runs the coverage check on every
+landing.
 
 The outline that joins the limits at the freeze follows from the floorplan
-database of r07, the first run of the frozen RTL:
+database of r08, the clean build of the frozen RTL:
 
 =====================================  ==============================
 Quantity                               Value
 =====================================  ==============================
-Cell area after scan replacement       519,168.8 um2 (37,160 cells)
+Cell area after scan replacement       521,445.9 um2 (37,367 cells)
 SRAM area (eight macros)               481,353.6 um2
-Core area at 54% utilization           1,852,819 um2
-Core outline at 2:1 for exactly 54%    1925.0 x 962.5 um
+Core area at 54% utilization           1,857,036 um2
+Core outline at 2:1 for exactly 54%    1927.2 x 963.6 um
 Core outline on the site grid          1927.20 x 963.90 um (4015 sites, 255 rows)
 Die outline                            1947.36 x 986.58 um
-Utilization of that core               53.86%
+Utilization of that core               53.98%
 =====================================  ==============================
 
 The cell area counts every standard cell of the netlist after scan replacement,
 tie cells included, and leaves out tap cells. The core on the site grid is the
-one the flow uses, within the specification's 54% +- 1 point.
+one the flow uses.

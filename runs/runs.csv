@@ -9,3 +9,5 @@ r06,f6495f7,3,whole sign-off after the ECO,-0.494 (sign-off),-4.614 (sign-off),0
 r06-skew,f6495f7,3,global route (stopped),-0.66 (before repair),-151.1,,0,,,"skew target 0.12 ns: no gain"
 r06-wide,f6495f7,3,global route (stopped),-0.64 (before repair),-140.4,,,,,"accumulator channel 320 um; GRT-0267 after the chain removal"
 r06-outward,f6495f7,3,global route (stopped),-0.44 (after repair),,,0,,,"accumulator pins facing outward: worse than -0.29"
+r07,7201f75,3,second ECO round,-0.090 (sign-off),-0.619 (sign-off),0.003 (sign-off),0,0,"619,053","round 1: -0.283 at sign-off, 25 checks pass; flow final +0.04"
+r08,06b35b7,3,make signoff from a clean build (three ECO rounds),0.056 (sign-off),0.000 (sign-off),-0.020 (sign-off),0,0,"621,223","SIGNOFF OPEN: 27 checks pass; one hold endpoint and two SRAM read data pins open"

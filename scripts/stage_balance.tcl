@@ -24,7 +24,7 @@ set stage_table {
   output {u_output_stage[./]product_(?:sum|carry)\[}        7
   output {u_output_stage[./](?:m_axis_|tile_sent)}          8
   output {u_output_stage[./]stage_valid\[(\d+)\]}           -1
-  output {u_output_stage[./](?:pass_|pixel_mode|pixel_shift|pixel_tile|offset_row|saturation_mask)} {}
+  output {u_output_stage[./](?:pass_|pixel_mode|pixel_shift|pixel_tile|g_offset_bit|saturation_mask)} {}
 }
 set covered {sample {2 8} output {1 8}}
 

@@ -9,42 +9,53 @@ its AHB-Lite register bus.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows run r05: the sample banks and delay RAMs in the north and
+The picture shows run r08: the sample banks and delay RAMs in the north and
 south rows, the accumulator pair at the east end, and the lanes in between.
 
 ## Status
 
-The design is **not signed off**. At three lanes, the chosen count, it has been
-built to a routed database with no router violations (run r05), and part of
-the sign-off has been run on it (the excerpt is in runs/signoff_excerpt.txt).
-The whole sign-off run, the ECO stage and RTL freeze are still open. What is
-open stands in signoff/pending with its figure. Figures name their run and
-commit.
+The design is **not signed off**. Run r08, a clean `make signoff` of commit
+06b35b7, ends in `SIGNOFF OPEN`: 27 checks pass, DRC and LVS among them, and
+two stay open with small misses (one hold endpoint by 20 ps, two SRAM read
+data pins above 64 fF). Setup is met in every mode and corner. The RTL is
+frozen at commit 0da4b30 (doc/verification.rst, RTL freeze). What is open
+stands in signoff/pending with its figure, and the run records in runs/ give
+the cause. Figures name their run and commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 (33,635 at three lanes) | bench workload, 125cada |
-| Lanes | 3 or 4, nearest 31,000 cells | 3 (33,359 logic cells; 39,090 at four) | r01 record, 125cada |
-| Utilization at the floorplan after scan | 54% | 53.97% (core 1927.20 x 963.90 um) | r05, 125cada |
-| Placed setup at the slow corner | within 5% of 7.5 ns | -0.23 ns WNS, -12.59 ns TNS | r05, 125cada |
-| Setup, extracted, slow corner (sign-off) | met | -0.455 ns, 10 endpoints in the output stage | r05 partial sign-off |
-| Hold, extracted, all corners (sign-off) | met | -0.069 ns func slow (SRAM write data), -1.755 ns in shift mode | r05 partial sign-off |
-| Slew, capacitance, fanout (sign-off) | Liberty limits | SRAM read data up to 113.8 fF of 64, clk_fabric root fanout 16 of 8 | r05 partial sign-off |
-| Placement, macros, grid, antennas, crossings, structure (sign-off) | clean | pass | r05 partial sign-off |
-| Routing | no overflow, no markers | 0 overflow, 0 router violations | r05, 125cada |
-| Sample path latency | at most 13 cycles | 11 | check-latency, 86febcc |
-| Output path latency | at most 13 cycles | 8 | check-latency, 86febcc |
-| Stage floor | every covered stage at least 4.5 ns | 5.8 to 6.9 ns | check-stages on r05 placement |
-| Direction, select and stall fanout | at most 16 loads | 14, 9 and 2 | check-fanout on r05 placement |
-| Register skew | within 300 ps | 0.397 ns slow, 0.174 ns fast | check-clock-skew on r05 tree |
-| SRAM clock lead | about 0.7 ns | 0.44 to 0.71 ns (slow) | check-clock-skew on r05 tree |
-| Scan | four chains, flushed | 1305/1305/1306/96 flops shift through | check-scan-shift, 86febcc |
-| Static IR drop | within 3% per rail | not measured | open |
-| DRC and LVS | clean | not run | open |
+| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 (33,635 at three lanes) | r08 sign-off, 06b35b7 |
+| Lanes | 3 or 4, nearest 31,000 cells | 3 (33,261 logic cells) | r08 sign-off, 06b35b7 |
+| Utilization at the floorplan after scan | 54% | 53.98% (core 1927.20 x 963.90 um) | r08 floorplan, 06b35b7 |
+| Setup, extracted, every mode and corner | met | +0.056 ns (slow, func) | r08 sign-off, 06b35b7 |
+| Hold, extracted, every mode and corner | met | -0.0196 ns at one SRAM write data pin (slow); open | r08 sign-off, 06b35b7 |
+| Slew, capacitance, fanout | Liberty limits | two SRAM read data pins at 75.45 and 71 fF of 64; open | r08 sign-off, 06b35b7 |
+| Clock pin slew, ports near the mean arrival | sign-off's | pass | r08 sign-off, 06b35b7 |
+| DRC and LVS | clean | pass | r08 sign-off, 06b35b7 |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | r08 sign-off, 06b35b7 |
+| Power on the workload | figure | 52.02 mW | r08 sign-off, 06b35b7 |
+| Static IR drop | within the limit | 0.11% (1.32 mV) | r08 sign-off, 06b35b7 |
+| Coverage | 90% of lines and branches | 100% and 99.55% | r08 sign-off, 06b35b7 |
+| Mutants | 85% and 70% | 93.3% and 80% | r08 sign-off, 06b35b7 |
+| Sample path latency | at most 13 cycles | 11 | check-latency, r08 |
+| Output path latency | at most 13 cycles | 8 | check-latency, r08 |
+| Stage floor | every covered stage at least 4.5 ns | 5.92 to 6.59 ns | check-stages, r08 database |
+| Direction, select and stall fanout | at most 16 loads | 14, 9 and 2 | check-fanout, r08 |
+| Register skew | within 300 ps | 0.277 ns slow, 0.158 ns fast | check-clock-skew, r08 |
+| SRAM clock lead | about 0.7 ns | 0.49 to 0.69 ns (slow) | check-clock-skew, r08 |
+| Scan | four chains, flushed | 1086/1087/1088/96 flops shift through | check-scan-shift, r08 |
+| Four-state after reset | no unknown control output | pass | check-four-state, r08 |
 
-Bench, coverage, mutants and the throughput goal pass under the sign-off tool
-at three lanes, in CI. `bash .ci/run` passed in a fresh clone of commit 7e9e2da
-with an empty HOME in about 10 minutes.
+The locked limits give a planned size of 62,000 cells, twice the
+requirements' 31,000, and are listed as `lock_cells` in signoff/pending; the
+lock file is unchanged. check-stages failed in r08 itself on the renamed offset
+row registers and passed on the same database once its stage table was
+updated (runs/r08_make_signoff.rst).
+
+CI (`bash .ci/run`) passed in a fresh clone of commit 06b35b7 with an empty
+HOME in about 5 minutes: the model check, sign-off's lock, design, bench,
+coverage, mutants and goals, the flow through global placement with the
+constraint and floorplan checks, and the early sign-off check.
 
 ## Running it
 
@@ -56,7 +67,9 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `bash .ci/run` | the CI test: `make ci` |
 | `make ci` | model self-check; sign-off lock, design, bench, coverage, mutants and goals; flow through global placement with the constraint and floorplan checks; sign-off's early check on the placed database |
-| `make flow` | synthesis to the final GDS, with the ECO stage |
+| `make flow` | synthesis to the final GDS, with the three ECO rounds (each runs sign-off's parasitics check first) |
+| `make picture` | the layout picture above, from the final database |
+| `make power-sources` | the IR feed points in signoff/howrah_pci.toml, from the floorplan's straps |
 | `make signoff` | a clean rebuild, the whole sign-off run and the project's own checks (hours) |
 | `make check-own` | stage balance, fanout, latency, scan shift, four-state and clock skew checks |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) |
@@ -77,4 +90,4 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | scripts/ | the own checks and small tools |
 | signoff/ | the sign-off configuration, locked limits and pending list |
 | doc/ | specification, interface, design review, verification, integration |
-| runs/ | the run table and the records of runs that decided something |
+| runs/ | the run table, the records of runs that decided something, and runs/signoff.csv, written by `signoff run --record` |
