@@ -82,3 +82,13 @@ The hold miss and the two SRAM read data pins are in signoff/pending. Both
 come from the ECO's full re-route. An ECO that keeps the wires of untouched
 nets would close them; the two ways tried on r07 stopped in the repair
 (RSZ-0074, EST-0104).
+
+A fourth round on r08's result, started from sign-off's slack (+0.056 ns
+setup, -0.020 ns hold), stopped in its repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'u_output_stage/_4242_/Y' and net 'u_output_stage/_0407_' ...
+
+So the ECO's repair on global-route estimates can fail on a routed database,
+not only with the incremental router. The flow keeps three rounds, and this
+weakness stays open with the two misses above.

@@ -11,3 +11,4 @@ r06-wide,f6495f7,3,global route (stopped),-0.64 (before repair),-140.4,,,,,"accu
 r06-outward,f6495f7,3,global route (stopped),-0.44 (after repair),,,0,,,"accumulator pins facing outward: worse than -0.29"
 r07,7201f75,3,second ECO round,-0.090 (sign-off),-0.619 (sign-off),0.003 (sign-off),0,0,"619,053","round 1: -0.283 at sign-off, 25 checks pass; flow final +0.04"
 r08,06b35b7,3,make signoff from a clean build (three ECO rounds),0.056 (sign-off),0.000 (sign-off),-0.020 (sign-off),0,0,"621,223","SIGNOFF OPEN: 27 checks pass; one hold endpoint and two SRAM read data pins open"
+r08-eco_4,06b35b7,3,fourth ECO round (stopped),,,,,,,"repair_design stopped with RSZ-0074"
