@@ -52,8 +52,8 @@ lock file is unchanged. check-stages failed in r08 itself on the renamed offset
 row registers and passed on the same database once its stage table was
 updated (runs/r08_make_signoff.rst).
 
-CI (`bash .ci/run`) passed in a fresh clone of commit 06b35b7 with an empty
-HOME in about 5 minutes: the model check, sign-off's lock, design, bench,
+CI (`bash .ci/run`) passed in fresh clones of commits 06b35b7 and 63713b2 with
+an empty HOME, in about 5 and 10 minutes: the model check, sign-off's lock, design, bench,
 coverage, mutants and goals, the flow through global placement with the
 constraint and floorplan checks, and the early sign-off check.
 
