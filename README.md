@@ -53,7 +53,7 @@ row registers and passed on the same database once its stage table was
 updated (runs/r08_make_signoff.rst).
 
 CI (`bash .ci/run`) passed in fresh clones of commits 06b35b7 and 63713b2 with
-an empty HOME, in about 5 and 10 minutes: the model check, sign-off's lock, design, bench,
+an empty HOME, in about 5 minutes each: the model check, sign-off's lock, design, bench,
 coverage, mutants and goals, the flow through global placement with the
 constraint and floorplan checks, and the early sign-off check.
 
