@@ -20,7 +20,7 @@ PLACED ?= $(RESULTS)/3_3_place_gp.odb
 MODES = func shift flow
 
 .PHONY: synth floorplan place cts route finish global-place global-route ci-flow ci \
-        check-floorplan check-constraints clean-flow flow $(ECO_ROUNDS) signoff signoff-run views picture final-parasitics
+        check-floorplan check-constraints clean-flow flow $(ECO_ROUNDS) signoff signoff-run views picture final-parasitics release
 
 # FLOW STAGES
 synth floorplan place cts route finish:
@@ -139,15 +139,27 @@ signoff:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory signoff-run
 
+# RELEASE
+# The release bars, on the build that a clean make signoff left behind: nothing
+# may be open, and the slow faults marked release in the configuration run too.
+release:
+	signoff run -j $(NUM_CORES) signoff/howrah_pci.toml --release --out build/signoff/release
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	rm -rf build/signoff/final $(VIEWS) $(CHECKS_DIR)
 
 # LAYOUT PICTURE
-# The picture in the README, from the database that sign-off reads.
+# The picture in the README, from the database that sign-off reads, reduced
+# to 64 colours so that it stays under 200 KB.
 picture:
-	ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	@command -v convert >/dev/null || { echo "picture: ImageMagick convert is missing"; exit 1; }
+	mkdir -p build/picture
+	ODB=$(FINAL_ODB) IMAGE=$(CURDIR)/build/picture/routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+	convert build/picture/routed.png -colors 64 PNG8:doc/images/routed.png
+	@size=$$(stat -c %s doc/images/routed.png); [ $$size -le 204800 ] || \
+	  { echo "picture: doc/images/routed.png is $$size bytes, over 200 KB"; exit 1; }
 
 # FLOORPLAN PICTURE
 # The specification's floorplan figure, from the placed database with the

@@ -4,14 +4,19 @@ Integration notes
 Howrah-PCI is delivered as one flat hard macro, 1947.36 x 986.58 um, with its
 eight SRAMs inside. These notes give what the chip top needs to place it, feed
 it, clock it, time it and test it. Every figure names the run it comes from.
-Run r10 is the make signoff of commit e53b3d9 from a clean build, whose ECO
-gives the final database that sign-off reads and the views come from.
+Run r11 is the make signoff of commit 3644c4b from a clean build, whose ECO
+gives the final database that sign-off reads and the views of release 1.0 come
+from. Run r10, the make signoff of commit e53b3d9, gave the same database
+figures (see What these notes rest on), and several figures below were read
+on it.
 
 Views
 -----
 
 ``make views`` writes the hand-off views under ``build/views/`` from the final
-database. The views of this hand-off are those of run r10.
+database. The views of this hand-off, release 1.0, are those of run r11. The
+LEF and the two Liberty models of r11 are committed under ``views/`` with the
+stage-balance and fanout reports of the same run.
 
 =========================  ========================================  ==========================================
 View                       File                                      Contents
@@ -87,6 +92,11 @@ TopMetal2                 not used                                        free f
 Sign-off's routing check on r10 found no signal net above Metal5 and no supply
 net above TopMetal1.
 
+The GDS holds filler cells in the free sites of every row but no metal fill,
+and the kit's density rules were not run on the block: sign-off's DRC on r11
+notes that density was not checked. Metal fill over the block, and the
+density check of the filled layers, are left to the chip's fill step.
+
 Power
 -----
 
@@ -115,13 +125,11 @@ levels add, so the limit is shared. The block claims 0.5% per rail (6 mV at
 1.20 V), and the chip must keep its own drop from the pads to the crossings
 within the remaining 2.5% (30 mV).
 
-These figures are those of run r08, because r10's IR check could not count the
-current of 320 SRAM read buffers whose supply pins were on no net. On run r08
-sign-off's static check, with the feed points above and the
-workload's average power of 52.02 mW at the typical corner (about 43 mA
-through each rail), gave a worst drop of 1.31 mV (0.11%) on ``VDD`` and 1.32 mV
-(0.11%) on ``VSS``. That is about a fifth of the block's share, which leaves
-room for a heavier workload or a somewhat coarser chip grid. Either must be
+On run r11 sign-off's static check, with the feed points above and the
+workload's average power of 53.10 mW at the typical corner (about 44 mA
+through each rail), gave a worst drop of 1.16 mV (0.097%) on ``VDD`` and 1.17
+mV (0.098%) on ``VSS``. That is about a fifth of the block's share, which
+leaves room for a heavier workload or a somewhat coarser chip grid. Either must be
 confirmed by running the check again. Dynamic drop was not analysed.
 
 Clocks
@@ -315,8 +323,14 @@ insertion delays were read from the same database with sign-off's slow,
 typical and fast extraction of it, one corner a session, once with the
 constraints as they stand and once with no driver at the clock pins. The
 Liberty figures come from the r10 timing models that ``make views`` wrote. The
-port skew figures are sign-off's on r10 and the IR figures sign-off's on r08.
+port skew figures are sign-off's on r10 and the IR figures sign-off's on r11.
 Sign-off on r10 failed its grid, routing and DRC checks (causes in its run
 record). Run r11, the clean build of 3644c4b with those fixed, gave SIGNOFF
-PASS with the same slack, and its rebuilt check found its LEF and Liberty
-equal to r10's committed ones. Its IR figure was 0.098% (1.17 mV).
+PASS with the same slack, and its release run passed the release bars. The
+figures read on r10 hold for r11 as far as these comparisons go, and no
+further: r11's LEF equals r10's byte for byte (outline, pins and supply
+straps); r11's Liberty models differ from r10's only in the cell area's last
+digit (1765030.750 against 1765030.625 um2); sign-off's clock arrivals, port
+skew, slack and power are the same on both runs; and the r11 final database
+holds the same 137 antenna diodes and 113,429 instances. The insertion delays
+and the hold slack with an ideal clock edge were read on r10 only.

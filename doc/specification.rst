@@ -555,11 +555,10 @@ Floorplan
 ---------
 
 .. image:: images/floorplan.png
-   :alt: Floorplan of run r08, macros, pin ranges and channels
+   :alt: Floorplan of run r11, macros, pin ranges and channels
 
 The picture is made by ``make floorplan-picture`` from the placed database of
-the base flow of run r08, with the cells hidden. The macros and pin ranges
-are the same on r10. The cyan rulers give each
+the base flow of run r11, with the cells hidden. The cyan rulers give each
 edge's pin span with its layer, and the gaps between macros in um.
 
 Outline
@@ -681,7 +680,7 @@ SRAM straps                 Metal5       2.0          15.0 a net            hori
 
 Each crossing of a rail and a core strap carries a via stack from Metal1 to
 TopMetal1, 3.0 x 0.44 um, with seven cuts on each of Via1 to Via4 and three on
-TopVia1 (4,552 stacks on r08). Over each SRAM the Metal5 straps join the SRAM's
+TopVia1 (4,552 stacks, counted in the final database of r11). Over each SRAM the Metal5 straps join the SRAM's
 Metal4 supply pins below through arrays of 24 Via4 cuts (``VDD!`` and
 ``VDDARRAY!`` to ``VDD``, ``VSS!`` to ``VSS``), and the TopMetal1 straps above
 through three TopVia1 cuts at each crossing. On run r10 the grid has 25 ``VDD``
@@ -700,21 +699,19 @@ finds the crossings in the floorplan database and writes them into the
 ``[power]`` table of the sign-off configuration: 175 points on ``VDD`` (25
 straps by 7 chip straps) and 182 on ``VSS`` (26 by 7).
 
-The IR figures below are those of run r08, because r10's IR check could not
-count the current of 320 SRAM read buffers whose supply pins were on no net.
-Sign-off's static IR check on run r08 used the workload's average power at the
-typical corner, 52.02 mW at 1.20 V, so about 43 mA through each rail:
+Sign-off's static IR check on run r11 used the workload's average power at the
+typical corner, 53.10 mW at 1.20 V, so about 44 mA through each rail:
 
-==========  =========  ===========  ==============================================
+==========  =========  ===========  ====================================================================
 Rail        Worst      Average      Where
-==========  =========  ===========  ==============================================
-``VDD``     1.31 mV    0.30 mV      ``clkload8`` at (1776.94, 559.94) um
-``VSS``     1.32 mV    0.29 mV      ``delaybuf_26_clk_core`` at (720.72, 487.23) um
-==========  =========  ===========  ==============================================
+==========  =========  ===========  ====================================================================
+``VDD``     1.16 mV    0.31 mV      ``u_issue.pending_count[15]$_DFF_P__1801`` at (1239.49, 627.36) um
+``VSS``     1.17 mV    0.30 mV      ``clk_core_trim_293`` at (408.84, 547.72) um
+==========  =========  ===========  ====================================================================
 
-The worst drop is 0.11% of the supply on each rail, against the specification's
-3%, of which the block's share is set in the integration notes. On run r10 the
-same workload drew 53.10 mW, of which the clock network takes 19.30 mW, the
+The worst drop is 0.10% of the supply on each rail (0.097% and 0.098%), against
+the specification's 3%, of which the block's share is set in the integration
+notes. On runs r10 and r11 the workload drew 53.10 mW, of which the clock network takes 19.30 mW, the
 registers 16.75 mW, the logic 10.27 mW and the SRAMs 6.78 mW. The activity comes from a zero-delay simulation, so
 glitch power is left out, and no dynamic drop was analysed.
 
@@ -747,7 +744,7 @@ The stitch follows these rules:
   east in one band and back in the next.
 * The first stage of a synchroniser is stitched straight into its own second
   stage and never ends a chain, so its output reaches no other flop or port
-  (six pairs on r08).
+  (six pairs on r10 and r11).
 * The last flop of each chain drives its ``scan_out`` port, in place of the
   RTL's tie-off.
 

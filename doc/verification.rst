@@ -72,7 +72,7 @@ waiting instead of when sending          CTRL value whole, at most one word earl
                                          ``check-cdc-hold`` catches it
 =======================================  ===========================================
 
-The last one, survivor 108 in the r08 sign-off report, is a real weakness of
+The last one, survivor 108 in the r08 and r11 sign-off reports, is a real weakness of
 the sign-off bench, and sign-off's mutant check still counts it as a survivor.
 The crossing check (scheme ``qualified``) judges only that the capture enable
 comes from a synchroniser, not that the holding register stays stable while its

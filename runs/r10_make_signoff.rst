@@ -90,5 +90,6 @@ commit 3644c4b, which holds the fixes above, r10's views and r10's
 runs/signoff.csv. It took 58 minutes and ended ``SIGNOFF PASS howrah_pci: 32
 passed; not applicable: frozen, levels``, with setup +0.030 ns, hold +0.064 ns,
 IR 0.098% (1.17 mV), power 53.10 mW, rebuilt, record and the faults check
-passing, and every own check passing. ``signoff run --release`` was not run
-on it.
+passing, and every own check passing. The release bars were then run on its
+build as run r11-release, which also passed; its record is
+runs/release_1_0.rst.

@@ -20,4 +20,5 @@ r09-exp1-eco,5d4df68 and ECO then uncommitted,3,ECO pass 1 on exp1,0.083 (extrac
 r09-base,5d4df68 clean build,3,final report; ECO stopped (GRT-0703),-0.268 (sign-off RC),-2.055,0.148 (sign-off RC),0,,,"clock wires on Metal4/Metal5; SRAM leads 0.718-0.747 at the tree"
 r09-base-eco,e53b3d9 (ECO on r09-base),3,ECO two passes,0.030 (sign-off),0.000 (sign-off),0.065 (sign-off),0,,,"pass 1: 20 cells, 45 nets; pass 2: nothing to change; sign-off timing checks pass; A_DOUT worst 9.5 fF"
 r10,e53b3d9,3,make signoff from a clean build (one ECO round of two passes),0.030 (sign-off),0.000 (sign-off),0.064 (sign-off),0,"33,815 (M2.d min area, patch wires dropped)","633,418","SIGNOFF FAIL: 25 checks pass; grid, ir, routing, drc, rebuilt, faults fail (causes in the record)"
-r11,3644c4b,3,make signoff from a clean build (one ECO round of two passes),0.030 (sign-off),0.000 (sign-off),0.064 (sign-off),0,0,"633,418","SIGNOFF PASS: 32 checks; all own checks pass; --release not run"
+r11,3644c4b,3,make signoff from a clean build (one ECO round of two passes),0.030 (sign-off),0.000 (sign-off),0.064 (sign-off),0,0,"633,418","SIGNOFF PASS: 32 checks; all own checks pass; release bars in r11-release"
+r11-release,3644c4b (r11's build),3,signoff run --release on r11's build (7 minutes),0.030 (sign-off),0.000 (sign-off),0.064 (sign-off),0,0,"633,418","SIGNOFF PASS at the release bars: 32 checks; 10 of 10 faults caught; release 1.0"

@@ -11,4 +11,4 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::fit
-save_image -resolution 4.0 $::env(IMAGE)
+save_image -resolution 2.0 $::env(IMAGE)
