@@ -1,0 +1,16 @@
+# Committed hand-off views
+
+These files are generated; none is edited by hand. They are those of release
+1.0, made by run r11 (`make signoff` of commit 3644c4b; see
+runs/release_1_0.rst). `make views` writes the same files, with the GDS,
+netlist, SPEF and SDC that are not committed, under build/views/.
+
+| File | Generator |
+|---|---|
+| howrah_pci.lef | scripts/views.tcl (`make views`), from the final database |
+| howrah_pci_slow.lib, howrah_pci_fast.lib | scripts/views.tcl (`make views`), one corner a session, on sign-off's extraction of the final database; the first line names both |
+| howrah_pci_stages.rpt | scripts/stage_balance.tcl (`make check-stages`), copied by `make views` |
+| howrah_pci_fanout.rpt | scripts/fanout.tcl (`make check-fanout`), copied by `make views` |
+
+Sign-off's rebuilt check compares the LEF and both Liberty models with those
+that `make views` rebuilds, on every sign-off run.
