@@ -16,7 +16,7 @@ Views
 ``make views`` writes the hand-off views under ``build/views/`` from the final
 database. The views of this hand-off, release 1.0, are those of run r11. The
 LEF and the two Liberty models of r11 are committed under ``views/`` with the
-stage-balance and fanout reports of the same run.
+stage-balance, fanout and clock insertion reports of the same run.
 
 =========================  ========================================  ==========================================
 View                       File                                      Contents
@@ -38,6 +38,9 @@ SDC                        ``howrah_pci_func.sdc``,                  the constra
                                                                      helper that the block's own SDC sources
 Reports                    ``howrah_pci_stages.rpt``,                stage balance (check-stages) and register
                            ``howrah_pci_fanout.rpt``                 fanout (check-fanout) of the final database
+Clock insertion            ``howrah_pci_insertion.rpt``              insertion delay of each clock at each
+                                                                     corner, one corner a session, with and
+                                                                     without the SDC's clock driver
 =========================  ========================================  ==========================================
 
 Each Liberty model is written in an OpenROAD session with one corner loaded,
@@ -89,8 +92,8 @@ TopMetal2                 not used                                        free f
                                                                           signals
 ========================  ==============================================  ============================
 
-Sign-off's routing check on r10 found no signal net above Metal5 and no supply
-net above TopMetal1.
+Sign-off's routing check on r10 and on r11 found no signal net above Metal5 and
+no supply net above TopMetal1.
 
 The GDS holds filler cells in the free sites of every row but no metal fill,
 and the kit's density rules were not run on the block: sign-off's DRC on r11
@@ -145,8 +148,9 @@ The top's drivers must be at least as strong as that buffer.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Insertion delay from each clock pin to the block's registers, on run r10 with
-sign-off's extraction, the 5% derates taken midway between early and late, and
+Insertion delay from each clock pin to the block's registers, on run r11 with
+sign-off's extraction (``views/howrah_pci_insertion.rpt``, written by ``make
+views``), the 5% derates taken midway between early and late, and
 no driver at the clock pins, as the Liberty models count it:
 
 ==============  ========  =========================  ===============================
@@ -163,7 +167,7 @@ Clock           Corner    Registers (ns), minimum,   SRAM clock pins (ns)
 
 Sign-off measures the mean with the constraints' ``sg13g2_buf_4`` driving the
 clock pin, and so reads 2.130, 1.360 and 0.936 ns for ``clk_core`` and 0.520,
-0.331 and 0.220 ns for ``clk_fabric`` on r10. The difference is that driver's
+0.331 and 0.220 ns for ``clk_fabric`` on r11, as the same report gives. The difference is that driver's
 delay and the slower edge it gives the root buffers.
 
 The port budgets below count from the registers' mean arrival, not from the
@@ -183,13 +187,13 @@ The block's own hold margins were signed off with the edge that a
 ``sg13g2_buf_4`` gives the clock pin, so the top's clock at the pin must be no
 slower than that. The clock edge moves the SRAM branch and the register tree
 by different amounts: with an ideal edge at the pin, the worst hold slack
-inside the block read +0.191 ns at the slow corner on r10, against +0.151 ns
-at sign-off (``g_bank[0]`` ``A_DIN[17]``).
+inside the block reads +0.191 ns at the slow corner on r11 (the same report),
+against +0.151 ns at sign-off (``g_bank[0]`` ``A_DIN[17]``).
 
 The SRAM clock lead and the skew inside the block are the block's own concern
 (see the specification, Clocks and resets). The registers on port paths lay
 within 0.118 ns of the mean for ``clk_core`` and 0.004 ns for ``clk_fabric`` at
-the slow corner on r10.
+the slow corner on r10 and on r11.
 
 Port budgets
 ------------
@@ -277,7 +281,7 @@ Scan
 
 The block has four scan chains, each between a ``scan_in`` and a ``scan_out``
 pin on the north edge. Chains 0 to 2 hold the ``clk_core`` flops (1,086, 1,087
-and 1,088 flops on r10) and chain 3 the ``clk_fabric`` flops (96). The tester
+and 1,088 flops on r10 and r11) and chain 3 the ``clk_fabric`` flops (96). The tester
 uses them as follows.
 
 * Hold ``test_mode`` high for the whole test, so that both reset pins reach the
@@ -300,7 +304,7 @@ Each of the 100 input ports that reaches a cell has an ``sg13g2_antennanp``
 diode beside that first cell, placed by the flow before its last global route,
 so a long wire of the top into such a port meets a diode at the block's side.
 The other 25 inputs (``ahb_htrans[0]`` and 24 unused ``ahb_hwdata`` bits) reach
-no gate inside the block. On run r10 the block holds 137 such diodes, on those
+no gate inside the block. On runs r10 and r11 the block holds 137 such diodes, on those
 100 port nets and on 24 inner nets, and its own nets pass sign-off's antenna
 check.
 The top's wires to the block's outputs are the top's to check.
@@ -319,11 +323,13 @@ What these notes rest on
 
 The pin, strap, outline and diode figures were read from the r10 final
 database in OpenROAD, and the LEF of r10 gives the same outline and pins. The
-insertion delays were read from the same database with sign-off's slow,
-typical and fast extraction of it, one corner a session, once with the
-constraints as they stand and once with no driver at the clock pins. The
+insertion delays and the hold slack with an ideal clock edge come from
+``scripts/clock_insertion.tcl`` (part of ``make views``) on the r11 final
+database with sign-off's slow, typical and fast extraction of it, one corner a
+session; on r10 the same readings gave the same figures. The
 Liberty figures come from the r10 timing models that ``make views`` wrote. The
-port skew figures are sign-off's on r10 and the IR figures sign-off's on r11.
+port skew figures are sign-off's on r10 and r11, and the IR figures sign-off's
+on r11.
 Sign-off on r10 failed its grid, routing and DRC checks (causes in its run
 record). Run r11, the clean build of 3644c4b with those fixed, gave SIGNOFF
 PASS with the same slack, and its release run passed the release bars. The
@@ -332,5 +338,4 @@ further: r11's LEF equals r10's byte for byte (outline, pins and supply
 straps); r11's Liberty models differ from r10's only in the cell area's last
 digit (1765030.750 against 1765030.625 um2); sign-off's clock arrivals, port
 skew, slack and power are the same on both runs; and the r11 final database
-holds the same 137 antenna diodes and 113,429 instances. The insertion delays
-and the hold slack with an ideal clock edge were read on r10 only.
+holds the same 137 antenna diodes and 113,429 instances.

@@ -139,6 +139,13 @@ doc/images/routed.png and the floorplan picture doc/images/floorplan.png were
 made from r11's final and placed databases by ``make picture`` and ``make
 floorplan-picture``.
 
+The clock insertion report views/howrah_pci_insertion.rpt is not a view of
+the release commit: ``scripts/clock_insertion.tcl`` was added to ``make
+views`` afterwards and run on r11's build, one corner a session. It gives the
+same insertion delays as the readings on r10 that the integration notes held
+before, and its figures with the SDC's clock driver equal sign-off's clock
+arrivals and check-clock-skew's on r11.
+
 What stays open
 ---------------
 

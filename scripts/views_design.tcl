@@ -2,6 +2,7 @@
 # Cells as the flow and sign-off time them, and the kit's SRAM views.
 set view_conditions {
   slow {cells sg13g2_stdcell_slow_1p08V_125C memories slow_1p08V_125C parasitics slow_1p08V_125C}
+  typ {cells sg13g2_stdcell_typ_1p20V_25C memories typ_1p20V_25C parasitics typ_1p20V_25C}
   fast {cells sg13g2_stdcell_fast_1p32V_m40C memories fast_1p32V_m55C parasitics fast_1p32V_m40C}
 }
 

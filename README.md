@@ -70,10 +70,9 @@ the outline goal needs the routed layout.
 - No scan capture mode is constrained; mode shift signs off shifting only.
 - runs/signoff.csv was written by run r10 (commit e53b3d9); r11 and
   r11-release compared against it and passed.
-- Some integration figures (the insertion delay table, the hold slack with an
-  ideal clock edge) were read on r10's database; r11 gives the same LEF,
-  Liberty models and sign-off figures (doc/integration.rst, What these notes
-  rest on).
+- Some integration figures (pins, outline, straps) were read on r10's
+  database; r11 gives the same LEF, Liberty models and sign-off figures
+  (doc/integration.rst, What these notes rest on).
 
 ## Hand-off views
 
@@ -81,9 +80,10 @@ the outline goal needs the routed layout.
 (`make final-parasitics`): GDS, abstract LEF, netlist, SPEF at both corners
 (sign-off's maximum RC at the slow corner, minimum at the fast), Liberty at the
 slow and fast corner (each in a session of its own corner), SDC of each mode
-with the arrivals resolved, and the stage-balance and fanout reports. `make
+with the arrivals resolved, the stage-balance and fanout reports, and a clock
+insertion report of each corner. `make
 signoff` runs it ahead of the sign-off run. The LEF, both Liberty models and
-the two reports of release 1.0 (run r11) are committed under views/, and
+the three reports of release 1.0 (run r11) are committed under views/, and
 sign-off's rebuilt check compares the LEF and Liberty with those it rebuilds
 (passed on r11 and r11-release). GDS, netlist and SPEF are not committed: they
 come from `make signoff`. doc/integration.rst says how the chip top uses them.
@@ -101,8 +101,10 @@ come from `make signoff`. doc/integration.rst says how the chip top uses them.
 | Open | nothing in signoff/pending; the items listed under Status above |
 
 Commits after 3644c4b change only documents, run records, the picture and
-release make targets, and views/ (copied from r11's build); none changes the
-RTL, constraints, flow or sign-off configuration.
+release make targets, views/ (copied from r11's build), and `make views`, which
+gained the clock insertion report (scripts/clock_insertion.tcl, run on r11's
+build for views/). None changes the RTL, the constraints, the flow up to the
+final database or the sign-off configuration.
 
 To build the release again: `make signoff` and then `make release`, in a clean
 checkout.

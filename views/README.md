@@ -11,6 +11,7 @@ netlist, SPEF and SDC that are not committed, under build/views/.
 | howrah_pci_slow.lib, howrah_pci_fast.lib | scripts/views.tcl (`make views`), one corner a session, on sign-off's extraction of the final database; the first line names both |
 | howrah_pci_stages.rpt | scripts/stage_balance.tcl (`make check-stages`), copied by `make views` |
 | howrah_pci_fanout.rpt | scripts/fanout.tcl (`make check-fanout`), copied by `make views` |
+| howrah_pci_insertion.rpt | scripts/clock_insertion.tcl (`make views`); not part of the release commit 3644c4b: the script was added later and run on r11's build |
 
 Sign-off's rebuilt check compares the LEF and both Liberty models with those
 that `make views` rebuilds, on every sign-off run.
