@@ -52,8 +52,8 @@ sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep every
 untouched wire; on r10 and r11 pass 1 took setup from -0.268 to +0.030 ns with
 20 cells and pass 2 changed nothing (runs/r10_make_signoff.rst).
 
-CI (`bash .ci/run`) passed on commit a211df3 in a fresh clone with an empty
-HOME in 4 minutes 11 seconds. The goals are left to the whole sign-off run, since
+CI (`bash .ci/run`) passed on commit 0a409d0 in a fresh clone with an empty
+HOME in 4 minutes 36 seconds. The goals are left to the whole sign-off run, since
 the outline goal needs the routed layout.
 
 ### Open, not checked, or left to the chip
