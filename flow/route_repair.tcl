@@ -16,6 +16,7 @@ source $::env(FLOW_SCRIPTS)/sram_input_hold.tcl
 detailed_placement
 check_placement -verbose
 global_connect
+source $::env(FLOW_SCRIPTS)/sram_input_diodes.tcl
 source $::env(FLOW_SCRIPTS)/port_diodes.tcl
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \

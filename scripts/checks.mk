@@ -138,3 +138,15 @@ power-sources:
 	  END { if (opening != 1 || closing != 1) { print FILENAME ": the two feed point markers must appear once each, in order" > "/dev/stderr"; exit 1 } }' \
 	  $(POWER_TOML) > $(POWER_DIR)/howrah_pci.toml
 	mv $(POWER_DIR)/howrah_pci.toml $(POWER_TOML)
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck made stricter at run time, on the final GDS: a net
+# counts as protected on a layer only where diffusion joins it by that layer
+# (scripts/antenna_strict.py). About five minutes on three threads.
+ANTENNA_GDS ?= $(FINAL_ODB:.odb=.gds)
+ANTENNA_THREADS ?= 3
+PYTHON_EXE ?= python3
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	@$(RUN_CHECK) antenna-strict $(PYTHON_EXE) scripts/antenna_strict.py $(ANTENNA_GDS) howrah_pci \
+	  $(CHECKS_DIR)/antenna-strict $(ANTENNA_THREADS)

@@ -25,9 +25,11 @@ if {[llength [get_cells -quiet clkbuf_*]] == 0} {
 set_propagated_clock [all_clocks]
 
 # The derates are taken off, so the figures are the tree's own delays at
-# this corner. Arrivals are read from the graph, so the search runs first.
+# this corner. Arrivals are read from the graph, so the search runs first;
+# its slack is not printed, since without the derates it is no figure of the
+# block.
 unset_timing_derate
-report_worst_slack -max
+sta::worst_slack_cmd max
 
 # Rise arrival at each clock pin, in ns
 proc arrivals {pins} {
