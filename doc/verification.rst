@@ -117,33 +117,45 @@ faults of the stage-balance and skew checks extract the parasitics afresh in
 the copy and take over a minute, so they are planted only in a release run.
 The others are planted in every sign-off run.
 
-==================  ==========================================  ==============================
-Target              Check                                       Planted fault
-==================  ==========================================  ==============================
-check-stages        worst path of every covered stage at        clk_core constrained at
-                    least 4.5 ns at the slow corner             12.5 ns; rotation registers
-                                                                renamed
-check-fanout        direction, select and stall registers       loads of one vectoring
-                    drive at most 16 loads, counted through     direction copy moved to its
-                    buffers                                     neighbour
-check-latency       sample path and output path at most 13      lane sums three cycles later
-                    cycles
-check-scan-shift    a pattern through each of the four chains   scan enable of one flop tied
-                    of the netlist                              low
-check-four-state    no control output unknown after reset, in   interrupt status and enable
-                    Icarus                                      without reset
-check-clock-skew    register skew and the SRAM clock lead at    50 kΩ at the driver of the
-                    both corners                                clock net with the most
-                                                                registers (slow SPEF)
-check-floorplan     utilization, outline, keep-outs, pin        sample bank 2 mirrored
-                    sides, orientation, chains and routing
-                    layers
-check-constraints   each SDC read without error and nothing     pixel stream output delays
-                    unconstrained                               removed
-check-cdc-hold      both crossing holding registers stable      control holding register
-                    from the sent toggle to its                 loaded while its toggle is in
-                    acknowledgement, in the nine bench runs     flight (mutant 108)
-==================  ==========================================  ==============================
+====================  ==========================================  ==============================
+Target                Check                                       Planted fault
+====================  ==========================================  ==============================
+check-stages          worst path of every covered stage at        clk_core constrained at
+                      least 4.5 ns at the slow corner             12.5 ns; rotation registers
+                                                                  renamed
+check-fanout          direction, select and stall registers       loads of one vectoring
+                      drive at most 16 loads, counted through     direction copy moved to its
+                      buffers                                     neighbour
+check-latency         sample path and output path at most 13      lane sums three cycles later
+                      cycles
+check-scan-shift      a pattern through each of the four chains   scan enable of one flop tied
+                      of the netlist                              low
+check-four-state      no control output unknown after reset, in   interrupt status and enable
+                      Icarus                                      without reset
+check-clock-skew      register skew and the SRAM clock lead at    50 kΩ at the driver of the
+                      both corners                                clock net with the most
+                                                                  registers (slow SPEF)
+check-floorplan       utilization, outline, keep-outs, pin        sample bank 2 mirrored
+                      sides, orientation, chains and routing
+                      layers
+check-constraints     each SDC read without error and nothing     pixel stream output delays
+                      unconstrained                               removed
+check-cdc-hold        both crossing holding registers stable      control holding register
+                      from the sent toggle to its                 loaded while its toggle is in
+                      acknowledgement, in the nine bench runs     flight (mutant 108)
+check-antenna-strict  the kit's antenna deck, made stricter at    none planted; the GDS of run
+                      run time, on the final GDS: a net is        r11 is its failing input (one
+                      protected on a layer only where diffusion   gate at a ratio of 260)
+                      joins it by that layer; ratio at most 220
+====================  ==========================================  ==============================
+
+The strict antenna check runs only in ``make signoff`` (about five minutes on
+three threads). Its edits to the kit's deck are those given in the sign-off
+tool's help on closing (ihp-sg13g2); the check stops if any of them no longer
+applies to the kit's deck. A cumulative ratio up to 220 against the deck's 200
+may stand, as that help allows. It has no planted fault, since a GDS takes a
+layout run; the final GDS of r11, release 1.0, is the input on which it was
+seen to fail (runs/release_1_0.rst).
 
 RTL freeze
 ----------

@@ -156,3 +156,20 @@ release's DRC leaves out the kit's extra rules (they passed in r11); glitch
 power and dynamic IR drop were not analysed; no scan capture mode is
 constrained; runs/signoff.csv is r10's; some integration figures were read on
 r10's database.
+
+Found after the release
+-----------------------
+
+A stricter copy of the kit's antenna deck, in which a net counts as protected
+on a layer only where diffusion joins it by that layer, was run afterwards on
+r11's final GDS (``scripts/antenna_strict.py``, now ``make
+check-antenna-strict``; 283 seconds on three threads). It flags one gate inside
+``g_bank[0]``, two gate polygons at x = 223.86 to 223.99 um, y = 84.4 to 87.0
+um, under the address pins, with a cumulative ratio of 259.9 from Metal3 up,
+against the deck's 200 and the 220 that may stand. The ratio does not grow
+above Metal3, so the net's driver joins it only on Metal4; of the nets into the
+pins above that gate, only those of ``A_ADDR[4]`` and ``A_ADDR[5]`` use Metal4.
+Sign-off's antenna check and the kit's own deck pass the same GDS. Release 1.0
+therefore carries this antenna weakness; the flow now places a diode in front
+of every SRAM input driven by logic (``flow/sram_input_diodes.tcl``).
+
