@@ -167,8 +167,10 @@ check-antenna-strict``; 283 seconds on three threads). It flags one gate inside
 ``g_bank[0]``, two gate polygons at x = 223.86 to 223.99 um, y = 84.4 to 87.0
 um, under the address pins, with a cumulative ratio of 259.9 from Metal3 up,
 against the deck's 200 and the 220 that may stand. The ratio does not grow
-above Metal3, so the net's driver joins it only on Metal4; of the nets into the
-pins above that gate, only those of ``A_ADDR[4]`` and ``A_ADDR[5]`` use Metal4.
+above Metal3, so the net's driver joins it only on Metal4. Of the nets into the
+six SRAM pins within 1.5 um of that gate in x (read from r11's DEF), only those
+of ``A_ADDR[4]`` and ``A_ADDR[5]`` use Metal4, so the gate is taken to be one of
+those two address inputs.
 Sign-off's antenna check and the kit's own deck pass the same GDS. Release 1.0
 therefore carries this antenna weakness; the flow now places a diode in front
 of every SRAM input driven by logic (``flow/sram_input_diodes.tcl``).

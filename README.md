@@ -59,7 +59,7 @@ the outline goal needs the routed layout.
 ### Open, not checked, or left to the chip
 
 - Release 1.0 breaks a strict reading of the antenna rule at one SRAM address
-  input of ``g_bank[0]``: ratio 259.9 against 200, with 220 allowed, found
+  input of `g_bank[0]`: ratio 259.9 against 200, with 220 allowed, found
   after the release by the kit's antenna deck made stricter
   (`make check-antenna-strict`). Sign-off's antenna check and the kit's deck
   pass it (runs/release_1_0.rst, Found after the release).
