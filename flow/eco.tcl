@@ -119,6 +119,10 @@ if {$misses > 0} {
   set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN)
   set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
   set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
+  # No pin swaps: on a routed database a swap disconnects pins while the
+  # router tracks changed nets, and OpenROAD crashed there (signal 11 in
+  # GlobalRouter::addDirtyNet under SwapPinsMove, pass 2 of run r13).
+  set ::env(SKIP_PIN_SWAP) 1
   repair_design_helper
   ::repair_timing_without_chains
   report_eco repaired
