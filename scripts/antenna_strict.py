@@ -39,6 +39,10 @@ def main():
     if len(sys.argv) != 5:
         fail("usage: antenna_strict.py GDS TOPCELL WORKDIR THREADS")
     gds, top, work, threads = sys.argv[1:]
+    # KLayout takes a relative report path from the input's folder, so every
+    # path is made absolute.
+    gds = os.path.abspath(gds)
+    work = os.path.abspath(work)
     if not os.path.isfile(gds):
         fail(f"{gds} does not exist")
     deck_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks")
