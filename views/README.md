@@ -1,8 +1,10 @@
 # Committed hand-off views
 
-These files are generated; none is edited by hand. They are those of release
-1.0, made by run r11 (`make signoff` of commit 3644c4b; see
-runs/release_1_0.rst). `make views` writes the same files, with the GDS,
+These files are generated; none is edited by hand. They were made by run
+r14, the `make signoff` of commit ff56c4f, whose final database has the SRAM
+input diodes and the ECO without pin swaps. A release built from this commit
+or a later one must rebuild them equal (sign-off's rebuilt check); see
+runs/release_1_1.rst. `make views` writes the same files, with the GDS,
 netlist, SPEF and SDC that are not committed, under build/views/.
 
 | File | Generator |
@@ -11,7 +13,7 @@ netlist, SPEF and SDC that are not committed, under build/views/.
 | howrah_pci_slow.lib, howrah_pci_fast.lib | scripts/views.tcl (`make views`), one corner a session, on sign-off's extraction of the final database; the first line names both |
 | howrah_pci_stages.rpt | scripts/stage_balance.tcl (`make check-stages`), copied by `make views` |
 | howrah_pci_fanout.rpt | scripts/fanout.tcl (`make check-fanout`), copied by `make views` |
-| howrah_pci_insertion.rpt | scripts/clock_insertion.tcl (`make views`); not part of the release commit 3644c4b: the script was added later and run on r11's build |
+| howrah_pci_insertion.rpt | scripts/clock_insertion.tcl (`make views`), one corner a session |
 
 Sign-off's rebuilt check compares the LEF and both Liberty models with those
 that `make views` rebuilds, on every sign-off run.
