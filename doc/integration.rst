@@ -4,19 +4,21 @@ Integration notes
 Howrah-PCI is delivered as one flat hard macro, 1947.36 x 986.58 um, with its
 eight SRAMs inside. These notes give what the chip top needs to place it, feed
 it, clock it, time it and test it. Every figure names the run it comes from.
-Run r11 is the make signoff of commit 3644c4b from a clean build, whose ECO
-gives the final database that sign-off reads and the views of release 1.0 come
-from. Run r10, the make signoff of commit e53b3d9, gave the same database
-figures (see What these notes rest on), and several figures below were read
-on it.
+Run r15 is the make signoff of commit 3000844 from a clean build, whose ECO
+gives the final database that sign-off reads and the views of release 1.1 come
+from. Release 1.0 (run r11, commit 3644c4b) differs from it by the SRAM input
+diodes (see Antennas) and the routing that follows from them. Several figures
+below were read on runs r10 and r11 and hold for r15 as far as What these
+notes rest on says.
 
 Views
 -----
 
 ``make views`` writes the hand-off views under ``build/views/`` from the final
-database. The views of this hand-off, release 1.0, are those of run r11. The
-LEF and the two Liberty models of r11 are committed under ``views/`` with the
-stage-balance, fanout and clock insertion reports of the same run.
+database. The views of this hand-off, release 1.1, are those of run r15. They
+equal those of run r14 (commit ff56c4f), which are committed under ``views/``:
+the LEF, the two Liberty models and the stage-balance, fanout and clock
+insertion reports.
 
 =========================  ========================================  ==========================================
 View                       File                                      Contents
@@ -92,12 +94,12 @@ TopMetal2                 not used                                        free f
                                                                           signals
 ========================  ==============================================  ============================
 
-Sign-off's routing check on r10 and on r11 found no signal net above Metal5 and
-no supply net above TopMetal1.
+Sign-off's routing check on r10, r11 and r15 found no signal net above Metal5
+and no supply net above TopMetal1.
 
 The GDS holds filler cells in the free sites of every row but no metal fill,
 and the kit's density rules were not run on the block: sign-off's DRC on r11
-notes that density was not checked. Metal fill over the block, and the
+and r15 notes that density was not checked. Metal fill over the block, and the
 density check of the filled layers, are left to the chip's fill step.
 
 Power
@@ -128,10 +130,10 @@ levels add, so the limit is shared. The block claims 0.5% per rail (6 mV at
 1.20 V), and the chip must keep its own drop from the pads to the crossings
 within the remaining 2.5% (30 mV).
 
-On run r11 sign-off's static check, with the feed points above and the
-workload's average power of 53.10 mW at the typical corner (about 44 mA
-through each rail), gave a worst drop of 1.16 mV (0.097%) on ``VDD`` and 1.17
-mV (0.098%) on ``VSS``. That is about a fifth of the block's share, which
+On run r15 sign-off's static check, with the feed points above and the
+workload's average power of 53.14 mW at the typical corner (about 44 mA
+through each rail), gave a worst drop of 1.14 mV (0.095%) on ``VDD`` and 1.18
+mV (0.098%) on ``VSS`` (release 1.0, r11: 1.16 and 1.17 mV). That is about a fifth of the block's share, which
 leaves room for a heavier workload or a somewhat coarser chip grid. Either must be
 confirmed by running the check again. Dynamic drop was not analysed.
 
@@ -140,15 +142,18 @@ Clocks
 
 ``clk_core`` and ``clk_fabric`` are asynchronous, and the top needs no fixed
 relation between them. The block was timed with a ``sg13g2_buf_4`` driving
-every input, the clock pins included. In the slow Liberty model of run r10
-the ``clk_core`` pin loads 170 fF (the root buffers of both its trees and their
-wires), and the heaviest data input, ``s_axis_tuser``, 141 fF.
-The top's drivers must be at least as strong as that buffer.
+every input, the clock pins included. In the slow Liberty model of run r15
+the ``clk_core`` pin loads 171 fF (the root buffers of both its trees and their
+wires), and the heaviest data input, ``s_axis_tdata[13]``, 243 fF (192 fF at
+the fast corner); five other inputs load more than 100 fF. The input buffers of
+these ports sit near their loads, up to 0.9 mm from the pin on the west edge,
+so most of that load is the block's own wire. The top's drivers must be at
+least as strong as that buffer.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Insertion delay from each clock pin to the block's registers, on run r11 with
+Insertion delay from each clock pin to the block's registers, on run r15 with
 sign-off's extraction (``views/howrah_pci_insertion.rpt``, written by ``make
 views``), the 5% derates taken midway between early and late, and
 no driver at the clock pins, as the Liberty models count it:
@@ -157,28 +162,28 @@ no driver at the clock pins, as the Liberty models count it:
 Clock           Corner    Registers (ns), minimum,   SRAM clock pins (ns)
                           mean, maximum
 ==============  ========  =========================  ===============================
-``clk_core``    slow      1.758, 1.860, 1.973        1.048 to 1.096
-``clk_core``    typical   1.145, 1.217, 1.310        0.673 to 0.687
-``clk_core``    fast      0.811, 0.859, 0.945        0.457 to 0.469
-``clk_fabric``  slow      0.432, 0.436, 0.441        none
+``clk_core``    slow      1.769, 1.867, 1.991        1.082 to 1.108
+``clk_core``    typical   1.157, 1.221, 1.330        0.681 to 0.713
+``clk_core``    fast      0.812, 0.861, 0.957        0.458 to 0.494
+``clk_fabric``  slow      0.432, 0.436, 0.440        none
 ``clk_fabric``  typical   0.280, 0.283, 0.285        none
 ``clk_fabric``  fast      0.190, 0.192, 0.194        none
 ==============  ========  =========================  ===============================
 
 Sign-off measures the mean with the constraints' ``sg13g2_buf_4`` driving the
-clock pin, and so reads 2.130, 1.360 and 0.936 ns for ``clk_core`` and 0.520,
-0.331 and 0.220 ns for ``clk_fabric`` on r11, as the same report gives. The difference is that driver's
+clock pin, and so reads 2.140, 1.366 and 0.939 ns for ``clk_core`` and 0.520,
+0.331 and 0.220 ns for ``clk_fabric`` on r15, as the same report gives. The difference is that driver's
 delay and the slower edge it gives the root buffers.
 
 The port budgets below count from the registers' mean arrival, not from the
 clock pin. So the top must balance its own flops that exchange data with the
-block against that mean: the top's tree must reach ``clk_core`` 1.860 ns
-(slow), 1.217 ns (typical) or 0.859 ns (fast) earlier than it reaches the flops
+block against that mean: the top's tree must reach ``clk_core`` 1.867 ns
+(slow), 1.221 ns (typical) or 0.861 ns (fast) earlier than it reaches the flops
 of the sample stream source and the pixel stream sink, and ``clk_fabric``
 0.436, 0.283 or 0.192 ns earlier than the AHB-Lite master's flops. Whatever
 imbalance is left at any corner comes out of the port budgets. The Liberty
 models carry the insertion as the minimum and maximum clock tree path of each
-clock pin (for ``clk_core`` 1.048 and 1.973 ns slow, 0.457 and 0.945 ns fast).
+clock pin (for ``clk_core`` 1.082 and 1.991 ns slow, 0.458 and 0.957 ns fast).
 The minimum is set by the SRAM clock pins, which are clocked early on purpose
 and exchange no data with ports, so the top should balance to the register
 mean and not to the minimum.
@@ -187,13 +192,13 @@ The block's own hold margins were signed off with the edge that a
 ``sg13g2_buf_4`` gives the clock pin, so the top's clock at the pin must be no
 slower than that. The clock edge moves the SRAM branch and the register tree
 by different amounts: with an ideal edge at the pin, the worst hold slack
-inside the block reads +0.191 ns at the slow corner on r11 (the same report),
-against +0.151 ns at sign-off (``g_bank[0]`` ``A_DIN[17]``).
+inside the block reads +0.220 ns at the slow corner on r15 (the same report),
+against +0.180 ns at sign-off (``g_delay[0]`` ``A_DIN[19]``).
 
 The SRAM clock lead and the skew inside the block are the block's own concern
 (see the specification, Clocks and resets). The registers on port paths lay
-within 0.118 ns of the mean for ``clk_core`` and 0.004 ns for ``clk_fabric`` at
-the slow corner on r10 and on r11.
+within 0.105 ns of the mean for ``clk_core`` and 0.004 ns for ``clk_fabric`` at
+the slow corner on r15.
 
 Port budgets
 ------------
@@ -281,7 +286,7 @@ Scan
 
 The block has four scan chains, each between a ``scan_in`` and a ``scan_out``
 pin on the north edge. Chains 0 to 2 hold the ``clk_core`` flops (1,086, 1,087
-and 1,088 flops on r10 and r11) and chain 3 the ``clk_fabric`` flops (96). The tester
+and 1,088 flops on r10, r11 and r15) and chain 3 the ``clk_fabric`` flops (96). The tester
 uses them as follows.
 
 * Hold ``test_mode`` high for the whole test, so that both reset pins reach the
@@ -304,9 +309,20 @@ Each of the 100 input ports that reaches a cell has an ``sg13g2_antennanp``
 diode beside that first cell, placed by the flow before its last global route,
 so a long wire of the top into such a port meets a diode at the block's side.
 The other 25 inputs (``ahb_htrans[0]`` and 24 unused ``ahb_hwdata`` bits) reach
-no gate inside the block. On runs r10 and r11 the block holds 137 such diodes, on those
-100 port nets and on 24 inner nets, and its own nets pass sign-off's antenna
-check.
+no gate inside the block.
+
+Every SRAM input that logic drives (384 pins: addresses, write data, enables)
+also has a diode just outside the keep-out in front of its pin, placed in the
+same step (``flow/sram_input_diodes.tcl``, from release 1.1 on). The gate of an
+SRAM input sits inside the macro, and where the router joins the net's driver
+only on a higher metal than the wires at the pin, those wires charge the gate
+unprotected while they are made. Release 1.0 had one such input in
+``g_bank[0]`` at a ratio of 260 against the rule's 200, found by a stricter
+reading of the kit's antenna deck (``make check-antenna-strict``), which
+sign-off's antenna check and the kit's own deck both pass. On run r15 the
+block holds 507 diodes (100 on the ports, 384 at the SRAM inputs and 23 from
+the router's repair), its nets pass sign-off's antenna check, and the strict
+check flags no gate.
 The top's wires to the block's outputs are the top's to check.
 
 Timing at the top
@@ -321,21 +337,18 @@ with the port budgets above.
 What these notes rest on
 ------------------------
 
-The pin, strap, outline and diode figures were read from the r10 final
-database in OpenROAD, and the LEF of r10 gives the same outline and pins. The
-insertion delays and the hold slack with an ideal clock edge come from
-``scripts/clock_insertion.tcl`` (part of ``make views``) on the r11 final
-database with sign-off's slow, typical and fast extraction of it, one corner a
-session; on r10 the same readings gave the same figures. The
-Liberty figures come from the r10 timing models that ``make views`` wrote. The
-port skew figures are sign-off's on r10 and r11, and the IR figures sign-off's
-on r11.
+The pin, strap and outline figures were read from the r10 final database in
+OpenROAD; the LEF of r10 gives the same outline and pins, and the LEFs of r11,
+r14 and r15 equal it byte for byte. The insertion delays and the hold slack
+with an ideal clock edge come from ``scripts/clock_insertion.tcl`` (part of
+``make views``) on the r15 final database with sign-off's slow, typical and
+fast extraction of it, one corner a session. The Liberty figures come from the
+r15 timing models that ``make views`` wrote, and the port skew, hold and IR
+figures from sign-off on r15. The diode counts were read from the r14 final
+database in OpenROAD, which r15 rebuilt equal.
+
 Sign-off on r10 failed its grid, routing and DRC checks (causes in its run
 record). Run r11, the clean build of 3644c4b with those fixed, gave SIGNOFF
-PASS with the same slack, and its release run passed the release bars. The
-figures read on r10 hold for r11 as far as these comparisons go, and no
-further: r11's LEF equals r10's byte for byte (outline, pins and supply
-straps); r11's Liberty models differ from r10's only in the cell area's last
-digit (1765030.750 against 1765030.625 um2); sign-off's clock arrivals, port
-skew, slack and power are the same on both runs; and the r11 final database
-holds the same 137 antenna diodes and 113,429 instances.
+PASS and passed the release bars (release 1.0). Run r15, the clean build of
+3000844 with the SRAM input diodes, gave SIGNOFF PASS and passed the release
+bars (release 1.1; runs/release_1_1.rst).

@@ -146,7 +146,7 @@ check-cdc-hold        both crossing holding registers stable      control holdin
 check-antenna-strict  the kit's antenna deck, made stricter at    none planted; the GDS of run
                       run time, on the final GDS: a net is        r11 is its failing input (one
                       protected on a layer only where diffusion   gate at a ratio of 260)
-                      joins it by that layer; ratio at most 220
+                      joins it by that layer; ratio at most 220   (passes on r15)
 ====================  ==========================================  ==============================
 
 The strict antenna check runs only in ``make signoff`` (about five minutes on
@@ -155,7 +155,8 @@ tool's help on closing (ihp-sg13g2); the check stops if any of them no longer
 applies to the kit's deck. A cumulative ratio up to 220 against the deck's 200
 may stand, as that help allows. It has no planted fault, since a GDS takes a
 layout run; the final GDS of r11, release 1.0, is the input on which it was
-seen to fail (runs/release_1_0.rst).
+seen to fail (runs/release_1_0.rst), and the final GDS of r15, release 1.1,
+passes it (runs/release_1_1.rst).
 
 RTL freeze
 ----------

@@ -22,3 +22,9 @@ r09-base-eco,e53b3d9 (ECO on r09-base),3,ECO two passes,0.030 (sign-off),0.000 (
 r10,e53b3d9,3,make signoff from a clean build (one ECO round of two passes),0.030 (sign-off),0.000 (sign-off),0.064 (sign-off),0,"33,815 (M2.d min area, patch wires dropped)","633,418","SIGNOFF FAIL: 25 checks pass; grid, ir, routing, drc, rebuilt, faults fail (causes in the record)"
 r11,3644c4b,3,make signoff from a clean build (one ECO round of two passes),0.030 (sign-off),0.000 (sign-off),0.064 (sign-off),0,0,"633,418","SIGNOFF PASS: 32 checks; all own checks pass; release bars in r11-release"
 r11-release,3644c4b (r11's build),3,signoff run --release on r11's build (7 minutes),0.030 (sign-off),0.000 (sign-off),0.064 (sign-off),0,0,"633,418","SIGNOFF PASS at the release bars: 32 checks; 10 of 10 faults caught; release 1.0"
+r12,81b5806 then 0a409d0,3,make signoff from a clean build (stopped),,,,,,,"stopped before its ECO both times, to free the cores for r13 and r14; no result"
+r13,7b3fd90,3,make signoff from a clean build (ECO crashed),-0.003 (ECO pass 1 routed),-0.011 (ECO pass 1),0.055 (ECO pass 1),0,,,"SRAM input diodes (384); strict antenna check passes on the base GDS; ECO pass 2 crashed in a pin swap (signal 11)"
+r13-eco,ff56c4f (ECO again on r13's base; 6 threads),3,ECO two passes and sign-off,0.048 (sign-off),0.000 (sign-off),0.055 (sign-off),0,0,"635,419","31 checks pass; rebuilt fails (views of release 1.0); strict antenna check passes after its path fix"
+r14,ff56c4f,3,make signoff from a clean build (stopped after the views),0.048 (ECO),0.000 (ECO),0.055 (ECO),0,,"635,419","final database byte-equal to r13-eco; its views committed in 3000844"
+r15,3000844,3,make signoff from a clean build (one ECO round of two passes),0.048 (sign-off),0.000 (sign-off),0.055 (sign-off),0,0,"635,419","SIGNOFF PASS: 32 checks; all own checks pass, strict antenna included; database and views byte-equal to r14"
+r15-release,3000844 (r15's build),3,signoff run --release on r15's build (10 minutes),0.048 (sign-off),0.000 (sign-off),0.055 (sign-off),0,0,"635,419","SIGNOFF PASS at the release bars: 32 checks; 10 of 10 faults caught; release 1.1"

@@ -9,76 +9,83 @@ its AHB-Lite register bus.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final database of run r11 (`make picture`, reduced to
+The picture shows the final database of run r15 (`make picture`, reduced to
 64 colours): the sample banks and delay RAMs in the north and south rows, the
 accumulator pair at the east end, and the lanes in between, with the signal
 routing on Metal2 to Metal5.
 
 ## Status
 
-**Release 1.0 is cut from commit 3644c4b.** Run r11, a clean
+**Release 1.1 is cut from commit 3000844.** Run r15, a clean
 `make signoff NUM_CORES=8` of that commit in a fresh clone with an empty build
-folder (58 minutes), ends in **SIGNOFF PASS** with 32 checks passing (frozen
-and levels not applicable), and every own check passes. Run r11-release,
-`signoff run -j 8 signoff/howrah_pci.toml --release --out build/signoff/release`
-on r11's build (7 minutes; `make release` now runs the same command), applies the
-release bars and also ends in **SIGNOFF PASS**: nothing is open, and all ten
-faults are caught, the three release-only ones included. Only SIGNOFF PASS
-from the machine's `signoff` command counts as signed off; the project needs
-that command and does not reproduce its checks. signoff/pending is empty.
+folder (79 minutes), ends in **SIGNOFF PASS** with 32 checks passing (frozen
+and levels not applicable), and every own check passes, the strict antenna
+check included. Run r15-release, `make release` (`signoff run --release`) on
+r15's build (10 minutes), applies the release bars and also ends in
+**SIGNOFF PASS**: nothing is open, and all ten faults are caught, the three
+release-only ones included. Only SIGNOFF PASS from the machine's `signoff`
+command counts as signed off; the project needs that command and does not
+reproduce its checks. signoff/pending is empty.
 
-Every figure below is from r11 or r11-release, which read the same build and
-gave the same figures; the own checks ran inside r11.
+Release 1.1 replaces release 1.0 (commit 3644c4b, runs r11 and r11-release),
+which also passed sign-off and the release bars but breaks a strict reading of
+the antenna rule at one SRAM address input (ratio 259.9 against 200). Release
+1.1 puts a diode in front of every SRAM input that logic drives, and its ECO
+makes no pin swaps, since OpenROAD crashed in one (runs/release_1_1.rst).
+
+Every figure below is from r15 or r15-release, which read the same build and
+gave the same figures; the own checks ran inside r15.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r11-release, 3644c4b |
-| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 33,261 logic cells at 3 lanes | r11-release, 3644c4b |
-| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r11-release, 3644c4b |
-| Setup, extracted, every mode and corner | met | +0.030 ns (slow, func) | r11-release, 3644c4b |
-| Hold, extracted, every mode and corner | met | +0.064 ns (fast) | r11-release, 3644c4b |
-| Slew, capacitance, fanout | Liberty limits | pass; SRAM read data at most 9.5 fF slow, 9.1 fF typical | r11-release, 3644c4b |
-| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r11, main rules in r11-release) | r11 and r11-release, 3644c4b |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | r11-release, 3644c4b |
-| Power on the workload | figure | 53.10 mW (typical corner) | r11-release, 3644c4b |
-| Static IR drop | within 3% | 0.098% (1.17 mV) | r11-release, 3644c4b |
-| Coverage | 90% of lines and branches | 100% and 99.55% | r11-release, 3644c4b |
-| Mutants | 85% and 70% | 93.3% and 80% | r11-release, 3644c4b |
-| Register skew | within 300 ps | 0.214 ns slow | r11-release, 3644c4b |
-| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, floorplan, constraints) | pass | all pass | r11, 3644c4b |
+| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r15-release, 3000844 |
+| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 33,261 logic cells at 3 lanes | r15-release, 3000844 |
+| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r15-release, 3000844 |
+| Setup, extracted, every mode and corner | met | +0.048 ns (slow, func) | r15-release, 3000844 |
+| Hold, extracted, every mode and corner | met | +0.055 ns (fast) | r15-release, 3000844 |
+| Slew, capacitance, fanout | Liberty limits | pass; SRAM read data at most 9.8 fF slow, 9.3 fF typical | r15-release, 3000844 |
+| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r15, main rules in r15-release) | r15 and r15-release, 3000844 |
+| Strict antenna check (own) | ratio at most 220 | no gate flagged | r15, 3000844 |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | r15-release, 3000844 |
+| Power on the workload | figure | 53.14 mW (typical corner) | r15-release, 3000844 |
+| Static IR drop | within 3% | 0.098% (1.18 mV) | r15-release, 3000844 |
+| Coverage | 90% of lines and branches | 100% and 99.55% | r15-release, 3000844 |
+| Mutants | 85% and 70% | 93.3% and 80% | r15-release, 3000844 |
+| Register skew | within 300 ps | 0.223 ns slow | r15-release, 3000844 |
+| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, floorplan, constraints, strict antenna) | pass | all pass | r15, 3000844 |
 
 The flow estimates and extracts at sign-off's RC, and its final slack equals
 sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep every
-untouched wire; on r10 and r11 pass 1 took setup from -0.268 to +0.030 ns with
-20 cells and pass 2 changed nothing (runs/r10_make_signoff.rst).
+untouched wire; on r15 pass 1 took setup from -0.160 to +0.048 ns with 16
+cells and pass 2 changed nothing (runs/release_1_1.rst).
 
-CI (`bash .ci/run`) passed on commit 0a409d0 in a fresh clone with an empty
-HOME in 4 minutes 36 seconds. The goals are left to the whole sign-off run, since
-the outline goal needs the routed layout.
+CI (`bash .ci/run`) passed on commit 3000844 in a fresh clone with an empty
+HOME in 5 minutes 6 seconds. The goals are left to the whole sign-off run, since the outline
+goal needs the routed layout.
 
 ### Open, not checked, or left to the chip
-
-- Release 1.0 breaks a strict reading of the antenna rule at one SRAM address
-  input of `g_bank[0]`: ratio 259.9 against 200, with 220 allowed, found
-  after the release by the kit's antenna deck made stricter
-  (`make check-antenna-strict`). Sign-off's antenna check and the kit's deck
-  pass it (runs/release_1_0.rst, Found after the release).
 
 - Crossing mutant 108 (the control holding register loaded while waiting)
   survives sign-off's mutant check, whose bench cannot reach inside the design;
   `make check-cdc-hold` and its fault catch it (doc/verification.rst).
+- The input buffers of the west-edge stream ports sit near their loads, up to
+  0.9 mm from the pin, so some inputs load up to 243 fF at the slow corner
+  (`s_axis_tdata[13]`; doc/integration.rst, Clocks). Timing and the electrical
+  limits are met with the `sg13g2_buf_4` that the constraints put on every
+  input, but a weaker driver at the top would not do.
 - Metal density was not checked: the block carries no metal fill, and fill is
   left to the chip (doc/integration.rst, Layers).
 - The release run leaves out the kit's extra DRC rules, as sign-off does at a
-  release over 10,000 cells; they ran and passed in r11.
+  release over 10,000 cells; they ran and passed in r15.
 - Power is from a zero-delay simulation, so glitch power is left out, and no
   dynamic IR drop was analysed.
 - No scan capture mode is constrained; mode shift signs off shifting only.
-- runs/signoff.csv was written by run r10 (commit e53b3d9); r11 and
-  r11-release compared against it and passed.
-- Some integration figures (pins, outline, straps) were read on r10's
-  database; r11 gives the same LEF, Liberty models and sign-off figures
-  (doc/integration.rst, What these notes rest on).
+- The strict antenna check has no planted fault; release 1.0's GDS is the
+  input on which it was seen to fail.
+- runs/signoff.csv was written by run r10 (commit e53b3d9); r15 and
+  r15-release compared against it and passed.
+- The pin, strap and outline figures of the integration notes were read on
+  r10's database; the LEF of r15 equals r10's byte for byte.
 
 ## Hand-off views
 
@@ -87,33 +94,27 @@ the outline goal needs the routed layout.
 (sign-off's maximum RC at the slow corner, minimum at the fast), Liberty at the
 slow and fast corner (each in a session of its own corner), SDC of each mode
 with the arrivals resolved, the stage-balance and fanout reports, and a clock
-insertion report of each corner. `make
-signoff` runs it ahead of the sign-off run. The LEF, both Liberty models and
-the three reports of release 1.0 (run r11) are committed under views/, and
-sign-off's rebuilt check compares the LEF and Liberty with those it rebuilds
-(passed on r11 and r11-release). GDS, netlist and SPEF are not committed: they
-come from `make signoff`. doc/integration.rst says how the chip top uses them.
+insertion report of each corner. `make signoff` runs it ahead of the sign-off
+run. The LEF, both Liberty models and the three reports are committed under
+views/ (written by r14 and rebuilt equal by r15), and sign-off's rebuilt check
+compares the LEF and Liberty with those it rebuilds (passed on r15 and
+r15-release). GDS, netlist and SPEF are not committed: they come from `make
+signoff`. doc/integration.rst says how the chip top uses them.
 
-## Release 1.0
+## Releases
 
-| | |
-|---|---|
-| Commit | 3644c4b |
-| Build | run r11: `make signoff NUM_CORES=8` in a fresh clone, empty build folder, no `--record` |
-| Release bars | run r11-release: `signoff run --release` on r11's build, the command of `make release` |
-| Verdict | SIGNOFF PASS in both runs |
-| Hand-off views | those of r11 (`build/views/`); LEF, Liberty and reports committed under views/ |
-| Record | runs/release_1_0.rst |
-| Open | nothing in signoff/pending; the items listed under Status above |
+| | Release 1.1 | Release 1.0 |
+|---|---|---|
+| Commit | 3000844 | 3644c4b |
+| Build | run r15: `make signoff NUM_CORES=8` in a fresh clone, empty build folder, no `--record` | run r11, the same |
+| Release bars | run r15-release: `make release` on r15's build | run r11-release: the same command on r11's build |
+| Verdict | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
+| Hand-off views | those of r15 (`build/views/`), equal to views/ | those of r11 |
+| Record | runs/release_1_1.rst | runs/release_1_0.rst |
+| Open | nothing in signoff/pending; the items listed under Status above | as 1.1, and the antenna input found after it |
 
-Commits after 3644c4b change only documents, run records, the picture and
-release make targets, views/ (copied from r11's build), and `make views`, which
-gained the clock insertion report (scripts/clock_insertion.tcl, run on r11's
-build for views/). None changes the RTL, the constraints, the flow up to the
-final database or the sign-off configuration.
-
-To build the release again: `make signoff` and then `make release`, in a clean
-checkout.
+Commits after 3000844 change only documents and run records. To build the
+release again: `make signoff` and then `make release`, in a clean checkout.
 
 ## Running it
 
