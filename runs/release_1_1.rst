@@ -133,7 +133,10 @@ stays r11's, since the placement step comes before the diodes.
 What stays open
 ---------------
 
-signoff/pending is empty and nothing failed. Listed in the README (Status):
+signoff/pending was empty in r15 and nothing failed. It now holds one project
+row, ``lock_cells``, on the locked planned size (62,000 cells, twice the
+requirements' figure); a release run with that row, tried on r11's build,
+still passed. Listed in the README (Status):
 crossing mutant 108 survives sign-off's mutant check and is caught by
 check-cdc-hold; the stream input buffers sit up to 0.9 mm from their pins, so
 some inputs load up to 243 fF; metal density is not checked and fill is left

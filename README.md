@@ -25,7 +25,13 @@ r15's build (10 minutes), applies the release bars and also ends in
 **SIGNOFF PASS**: nothing is open, and all ten faults are caught, the three
 release-only ones included. Only SIGNOFF PASS from the machine's `signoff`
 command counts as signed off; the project needs that command and does not
-reproduce its checks. signoff/pending is empty.
+reproduce its checks. signoff/pending holds one project row, `lock_cells`:
+the locked limits plan 62,000 cells, twice the requirements' "about 31,000",
+so the size check allows 93,000 (the design has 33,261). That is a
+misstatement of the limits, not a miss of the design; the locked file is left
+as it is. The row was added after r15 (whose pending list was empty); a
+release run on r11's build with the same row still passed, since sign-off
+leaves project rows to the project.
 
 Release 1.1 replaces release 1.0 (commit 3644c4b, runs r11 and r11-release),
 which also passed sign-off and the release bars but breaks a strict reading of
@@ -111,7 +117,7 @@ signoff`. doc/integration.rst says how the chip top uses them.
 | Verdict | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
 | Hand-off views | those of r15 (`build/views/`), equal to views/ | those of r11 |
 | Record | runs/release_1_1.rst | runs/release_1_0.rst |
-| Open | nothing in signoff/pending; the items listed under Status above | as 1.1, and the antenna input found after it |
+| Open | no miss in signoff/pending (only the `lock_cells` row on the limits); the items listed under Status above | as 1.1, and the antenna input found after it |
 
 Commits after 3000844 change only documents and run records. To build the
 release again: `make signoff` and then `make release`, in a clean checkout.
