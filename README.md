@@ -65,8 +65,9 @@ sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep every
 untouched wire; on r15 pass 1 took setup from -0.160 to +0.048 ns with 16
 cells and pass 2 changed nothing (runs/release_1_1.rst).
 
-CI (`bash .ci/run`) passed on commit 3000844 in a fresh clone with an empty
-HOME in 5 minutes 6 seconds. The goals are left to the whole sign-off run, since the outline
+CI (`bash .ci/run`) passed on commit bcaf17f in a fresh clone with an empty
+HOME in 4 minutes 3 seconds (and on 3000844, the release commit, in 5 minutes
+6 seconds). The goals are left to the whole sign-off run, since the outline
 goal needs the routed layout.
 
 ### Open, not checked, or left to the chip
