@@ -224,3 +224,21 @@ command = "make final-parasitics || echo 'extraction of the open net judged'; ma
 says = "FAIL  s_axis_tdata[13]: pin to buffer"
 needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb"]
 release = true
+
+# The decap report fails on a database without decap cells.
+[[fault]]
+name = "stripped_decap"
+build = "ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb openroad -no_init -exit tests/faults/stripped_decap.tcl"
+command = "make decap-report"
+says = "decap_report: no sg13g2_decap_* cells"
+needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb"]
+
+# The diodes in front of the SRAM inputs are deleted from the final GDS, which
+# the strict antenna check reads (about seven minutes on three threads).
+[[fault]]
+name = "stripped_sram_diodes"
+build = "ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb PLACES=build/sram_input_diodes.txt openroad -no_init -exit tests/faults/stripped_sram_diodes.tcl && python3 tests/faults/strip_gds_cells.py build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.gds build/sram_input_diodes.txt"
+command = "make check-antenna-strict"
+says = "FAIL  gate polygon:"
+needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb", "build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.gds"]
+release = true
