@@ -247,4 +247,16 @@ port-paths:
 	mv $(PORT_PATHS).part $(PORT_PATHS)
 	cat $(PORT_PATHS)
 
+# INTEGRATION FIGURES
+# The outline, pin ranges, clock and reset pin places and supply straps that
+# the integration notes quote, read from the final database.
+INTEGRATION_FIGURES_ODB ?= $(VIEWS_ODB)
+
+.PHONY: integration-figures
+
+integration-figures:
+	mkdir -p $(PORT_PATHS_DIR)
+	ODB=$(INTEGRATION_FIGURES_ODB) REPORT=$(PORT_PATHS_DIR)/integration_figures.txt \
+	  $(OPENROAD) -no_init -exit scripts/integration_figures.tcl
+
 include scripts/checks.mk

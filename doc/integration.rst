@@ -9,8 +9,8 @@ sites of every row. Run r16 built it first and wrote the committed views, and
 runs r17 and r18, make signoff from a clean build of c0452a7 and of the
 release commit df5675b, rebuilt them equal (runs/release_1_2.rst). Release 1.1 (run r15, commit 3000844)
 differs by its port boundary, which moved with each placement, and by having
-no decap. Several figures below were read on runs r10 and r11 and hold for the
-later runs as far as What these notes rest on says.
+no decap. The section What these notes rest on says which run each figure
+comes from.
 
 Views
 -----
@@ -56,11 +56,13 @@ Outline and pins
 ----------------
 
 The die is 1947.36 x 986.58 um and the core 1927.20 x 963.90 um, inset by
-10.08 um on the west and east and by 11.34 um on the south and north (run r10).
+10.08 um on the west and east and by 11.34 um on the south and north (runs r10
+and r18).
 The outline is fixed (see the specification, Floorplan). Pins sit on three
 edges, and the south edge has none. The LEF is the reference for pin shapes.
-The ranges below are pin centres read from the r10 final database, counted from
-the die's south-west corner, and the r10 LEF gives the same pins.
+The ranges below are pin centres read from the r10 and r18 final databases
+(the same figures), counted from the die's south-west corner, and the LEF gives
+the same pins.
 
 =======  ======  ==============  ===========================  ========================================  =====
 Edge     Layer   Pin shape (um)  Range (um)                   Ports                                     Count
@@ -74,7 +76,7 @@ north    Metal2  0.20 x 0.72     x 1531.68 to 1936.80         ``ahb_*``, ``irq``
                                                               ``rst_fabric_n``
 =======  ======  ==============  ===========================  ========================================  =====
 
-The clock and reset pins on r10: ``clk_core`` at y = 846.30 um and
+The clock and reset pins on r10 and r18: ``clk_core`` at y = 846.30 um and
 ``rst_core_n`` at y = 174.30 um on the west edge, ``clk_fabric`` at x =
 1585.44 um and ``rst_fabric_n`` at x = 1587.36 um on the north edge. The pin
 placer orders pins within each range, so positions can move between runs while
@@ -99,8 +101,8 @@ Edge    Ports                           Slow, 1.08 V, 125 C          Fast, 1.32 
 ======  ==============================  ===========================  ===========================
 west    68 stream and reset inputs      6.2 to 13.3 fF               6.3 to 11.9 fF
 west    ``clk_core``                    20.8 fF                      22.4 fF
-west    ``s_axis_tready``               pin 1.3 fF, 3.04 to 3.13 ns, pin 1.0 fF, 1.31 to 1.35 ns,
-                                        0.06 to 0.08 ns,             0.025 to 0.031 ns,
+west    ``s_axis_tready``               pin 1.3 fF, 3.04 to 3.13     pin 1.0 fF, 1.31 to 1.35
+                                        ns, 0.06 to 0.08 ns,         ns, 0.025 to 0.031 ns,
                                         1.1 to 1.3 ns/pF             0.46 to 0.56 ns/pF
 east    34 ``m_axis_*`` outputs         pin 1.4 to 4.3 fF, 2.97 to   pin 1.1 to 3.3 fF, 1.29 to
                                         3.72 ns, 0.06 to 0.11 ns,    1.52 ns, 0.024 to 0.041 ns,
@@ -131,13 +133,18 @@ TopMetal2                 not used                                        free f
                                                                           signals
 ========================  ==============================================  ============================
 
-Sign-off's routing check on r10, r11, r15 and r16 found no signal net above Metal5
+Sign-off's routing check on r10, r11, r15, r16 and r18 found no signal net above Metal5
 and no supply net above TopMetal1.
 
 The GDS holds decap and filler cells in the free sites of every row but no
-metal fill, and the kit's density rules were not run on the block: sign-off's
-DRC on r11, r15 and r16 notes that density was not checked. Metal fill over the block, and the
-density check of the filled layers, are left to the chip's fill step.
+metal fill. Sign-off does not run the kit's density rules on the block (its DRC
+on r11, r15, r16 and r18 notes that density was not checked). A probe ran them
+alone on the r18 GDS (runs/r18_density_probe.rst): Activ (37.34%), GatPoly
+(22.90%) and Metal1 (37.62%) meet their bounds, and Metal2 to Metal5 (14.31,
+18.08, 14.23 and 10.17%, against a minimum of 35%) and TopMetal1 (7.68%,
+against 25%) fall short of their minima; no maximum is broken. Metal fill
+over the block on Metal2 to TopMetal1, and the density check of the filled
+layers, are left to the chip's fill step.
 
 Power
 -----
@@ -147,7 +154,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs
 25 on ``VDD`` and 26 on ``VSS``, each 3.0 um wide and 964.34 um long (964.75
 um for the eleven straps east of x = 1530 um), running north to south. The two
 nets alternate every 37.8 um, with the first ``VSS`` strap centred at x = 23.68
-um and the first ``VDD`` strap at x = 61.48 um (run r10).
+um and the first ``VDD`` strap at x = 61.48 um (runs r10 and r18).
 
 The chip must cross these straps with its own TopMetal2 straps and join the
 two layers at every crossing, since the crossings are the block's only feed
@@ -384,8 +391,10 @@ What these notes rest on
 ------------------------
 
 The pin, strap and outline figures were read from the r10 final database in
-OpenROAD; the LEF of r10 gives the same outline and pins, and the LEFs of r11,
-r14, r15 and r16 equal it byte for byte. The insertion delays and the hold
+OpenROAD, and again from the r18 final database by ``make
+integration-figures`` (``scripts/integration_figures.tcl``), which gave the same
+figures. The LEF of r10 gives the same outline and pins, and the LEFs of r11,
+r14, r15, r16 and r18 equal it byte for byte. The insertion delays and the hold
 slack with an ideal clock edge come from ``scripts/clock_insertion.tcl`` (part
 of ``make views``) on the r16 final database with sign-off's slow, typical and
 fast extraction of it, one corner a session. The port loads and drives come

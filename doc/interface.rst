@@ -173,15 +173,15 @@ The compute domain's minimum covers three fabric edges after its synchroniser,
 so the fabric has taken the request change that the reset causes before the
 status holding register is loaded again.
 
-===============  ====================  ==============================================
-Reset            Minimum low time      Synchronisation
-===============  ====================  ==============================================
-``rst_core_n``   12 ``clk_core``        asserted and released on the second clk_core
-                 cycles                edge after the pin changes
-``rst_fabric_n`` 4 ``clk_fabric``      the same on clk_fabric; the pin must rise
-                 cycles                synchronously to clk_fabric, as the bus's
-                                       reset does, and also resets the bus master
-===============  ====================  ==============================================
+================  ====================  ==============================================
+Reset             Minimum low time      Synchronisation
+================  ====================  ==============================================
+``rst_core_n``    12 ``clk_core``       asserted and released on the second clk_core
+                  cycles                edge after the pin changes
+``rst_fabric_n``  4 ``clk_fabric``      the same on clk_fabric; the pin must rise
+                  cycles                synchronously to clk_fabric, as the bus's
+                                        reset does, and also resets the bus master
+================  ====================  ==============================================
 
 With ``test_mode`` high the pins reach the registers directly.
 

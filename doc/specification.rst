@@ -780,12 +780,12 @@ cells, so ``make decap-capacitance`` (``scripts/decap_capacitance.sh``)
 measures it in ngspice, from the kit's cell netlist and LV MOS models, as the
 AC current at 1 MHz with each cell biased at its corner's supply.
 
-==================  ==========  ==============  ==============  ==============
-Cell                Area (um2)  Slow, 1.08 V    Typical, 1.20 V Fast, 1.32 V
-==================  ==========  ==============  ==============  ==============
-``sg13g2_decap_4``  7.26        17.07 fF        17.92 fF        18.62 fF
-``sg13g2_decap_8``  12.70       33.77 fF        35.47 fF        36.87 fF
-==================  ==========  ==============  ==============  ==============
+==================  ==========  ==============  ================  ==============
+Cell                Area (um2)  Slow, 1.08 V    Typical, 1.20 V   Fast, 1.32 V
+==================  ==========  ==============  ================  ==============
+``sg13g2_decap_4``  7.26        17.07 fF        17.92 fF          18.62 fF
+``sg13g2_decap_8``  12.70       33.77 fF        35.47 fF          36.87 fF
+==================  ==========  ==============  ================  ==============
 
 Gate area times the oxide capacitance of the kit's model cards (2.24 nm for
 NMOS, 1.97 nm for PMOS) gives 24.0 and 48.0 fF. The simulated figures are 74%

@@ -114,9 +114,10 @@ Each check has a planted fault in the sign-off configuration. The sign-off
 faults check plants it in a copy of the project and requires the check to pass
 on a clean copy and to fail on the altered one with the message given. The
 faults of the stage-balance, skew and port boundary checks extract the
-parasitics afresh in the copy and take over a minute, so they are planted only
-in a release run.
-The others are planted in every sign-off run.
+parasitics afresh in the copy and take over a minute, and the strict antenna
+check's fault runs the deck on a clean copy and on the altered one (about
+seven minutes each), so these are planted
+only in a release run. The others are planted in every sign-off run.
 
 ====================  ==========================================  ==============================
 Target                Check                                       Planted fault
@@ -148,10 +149,12 @@ check-port-boundary   one buffer on each signal port net          input buffer o
                       (antenna diodes aside), at most 40 um from  s_axis_tdata[13] moved 200 um
                       the pin, stub wire at most 10 fF and data   into the core
                       input load at most 20 fF (slow SPEF)
-check-antenna-strict  the kit's antenna deck, made stricter at    none planted; the GDS of run
-                      run time, on the final GDS: a net is        r11 is its failing input (one
-                      protected on a layer only where diffusion   gate at a ratio of 260)
-                      joins it by that layer; ratio at most 220   (passes on r15)
+check-antenna-strict  the kit's antenna deck, made stricter at    the 384 SRAM input diodes
+                      run time, on the final GDS: a net is        deleted from the final GDS
+                      protected on a layer only where diffusion
+                      joins it by that layer; ratio at most 220
+decap-report          decap cells counted in the final database   every decap cell removed from
+                      with their capacitance; fails without any   the final database
 ====================  ==========================================  ==============================
 
 The port boundary check reads the final database and sign-off's slow
@@ -180,20 +183,31 @@ s_axis_tdata[13]: pin to buffer 225.0 um (at most 40)``.
 ``make signoff`` also runs ``make decap-report``, which counts the decap in
 the final database and its capacitance from ``make decap-capacitance`` (an
 ngspice run on the kit's models). The report fails on a database without decap
-cells, and release 1.1's final database (r15) is the input on which it was
-seen to fail. The capacitance script fails on a missing ngspice, a missing
-model file, a model library without the cells' devices, or a result it cannot
-read, each tried once. Neither has a planted fault in the sign-off
-configuration.
+cells; release 1.1's final database (r15) is the input on which it was first
+seen to fail, and its planted fault removes every decap cell from the final
+database (``tests/faults/stripped_decap.tcl``). Applied to a copy of r18's
+final database, it removed 49,383 cells and the report stopped with
+``decap_report: no sg13g2_decap_* cells``. The capacitance script fails on a
+missing ngspice, a missing model file, a model library without the cells'
+devices, or a result it cannot read, each tried once; it has no planted fault
+in the sign-off configuration.
 
-The strict antenna check runs only in ``make signoff`` (about five minutes on
+The strict antenna check runs only in ``make signoff`` (about seven minutes on
 three threads). Its edits to the kit's deck are those given in the sign-off
 tool's help on closing (ihp-sg13g2); the check stops if any of them no longer
 applies to the kit's deck. A cumulative ratio up to 220 against the deck's 200
-may stand, as that help allows. It has no planted fault, since a GDS takes a
-layout run; the final GDS of r11, release 1.0, is the input on which it was
-seen to fail (runs/release_1_0.rst), and the final GDS of r15, release 1.1,
-passes it (runs/release_1_1.rst).
+may stand, as that help allows. The final GDS of r11, release 1.0, is the input
+on which it was first seen to fail (runs/release_1_0.rst), and the final GDS of
+r15, release 1.1, passes it (runs/release_1_1.rst). Its planted fault lists the
+SRAM input diodes of the final database (``tests/faults/stripped_sram_diodes.tcl``)
+and deletes those cells from the final GDS (``tests/faults/strip_gds_cells.py``,
+which fails unless it finds each one exactly once). On a copy of r18's GDS it
+deleted all 384, and the check failed on 24 gates of SRAM inputs, with ratios
+from 242.8 to 697.3 (two more, at 214.1, stood within 220).
+
+Both faults were caught in run r18-release-2, a ``make release`` with the
+configuration of commit 32aca47 on r18's build: SIGNOFF PASS, 13 of 13 faults
+(22 minutes; the faults check took 811 s).
 
 RTL freeze
 ----------

@@ -102,7 +102,7 @@ largest data input load (slow)                       243.2 fF                  1
 ``clk_core``, ``clk_fabric`` pin (slow)              171.1, 33.6 fF            20.8, 14.6 fF
 largest output pin capacitance (slow)                163.3 fF                  4.7 fF
 output transition against load (slow)                3.8 to 6.1 ns/pF          1.0 to 1.4 ns/pF
-first cell on a port net, farthest from its pin     1,005.5 um                29.4 um
+first cell on a port net, farthest from its pin      1,005.5 um                29.4 um
 west inputs, worst setup                             +0.375 ns                 +0.695 ns
 west inputs, worst hold (fast)                       +0.112 ns                 +0.093 ns
 ``s_axis_tready``, setup, hold (fast)                +2.712, +0.411 ns         +3.170, +0.309 ns

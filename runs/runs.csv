@@ -36,3 +36,5 @@ r17-release,c0452a7 (r17's build),3,signoff run --release on r17's build,0.033 (
 r17-release-2,df5675b configuration (r17's build),3,signoff run --release -j 6 on r17's build,0.033 (sign-off),0.000 (sign-off),0.072 (sign-off),0,0,"637,199","SIGNOFF PASS at the release bars: 32 checks; 11 of 11 faults caught"
 r18,df5675b,3,make signoff from a clean build (one ECO round of two passes),0.033 (sign-off),0.000 (sign-off),0.072 (sign-off),0,0,"637,199","SIGNOFF PASS: 32 checks; all own checks pass; final database byte-equal to r16's and r17's, views equal to views/ (62 min)"
 r18-release,df5675b (r18's build),3,signoff run --release on r18's build (9 min),0.033 (sign-off),0.000 (sign-off),0.072 (sign-off),0,0,"637,199","SIGNOFF PASS at the release bars: 32 checks; 11 of 11 faults caught; release 1.2"
+r18-release-2,32aca47 configuration (r18's build),3,make release on r18's build (22 min),0.033 (sign-off),0.000 (sign-off),0.072 (sign-off),0,0,"637,199","SIGNOFF PASS at the release bars: 32 checks; 13 of 13 faults caught, the new decap and strict antenna faults included (faults check 811 s)"
+r18-density,df5675b (r18's GDS),3,the kit's density rules alone on r18's final GDS (probe),,,,,,,"Activ 37.34%, GatPoly 22.90%, Metal1 37.62% within bounds; Metal2 14.31%, Metal3 18.08%, Metal4 14.23%, Metal5 10.17% (min 35%), TopMetal1 7.68% (min 25%), TopMetal2 0%: no fill in the block (223 s)"

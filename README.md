@@ -49,6 +49,13 @@ Release 1.2 changes the block's boundary and its supply, not its logic:
   passes DRC with it. The specification (Power grid, Decoupling) derives the
   need and says what the decap covers.
 
+Since the release, main (commit 32aca47 and after) adds planted faults for the
+two own checks that had none, the decap report and the strict antenna check,
+and changes no design, flow or constraint file. Run r18-release-2, `make
+release` with that configuration on r18's build (22 minutes), ended in
+**SIGNOFF PASS** with 13 of 13 faults caught. A probe ran the kit's density
+rules alone on r18's GDS (runs/r18_density_probe.rst).
+
 Every figure below is from r16, the build that wrote the committed views and
 runs/signoff.csv, and was reproduced by r17 and r18 (whose final databases
 equal r16's byte for byte) and by r18-release; the own checks ran inside r16,
@@ -98,17 +105,17 @@ run, since the outline goal needs the routed layout.
   analysed, since no tool on this machine models it.
 - The clock port's buffer added 49 ps of register skew at the slow corner
   (0.272 ns, against 0.3 ns allowed).
-- Metal density was not checked: the block carries no metal fill, and fill is
-  left to the chip (doc/integration.rst, Layers).
+- Metal density is not signed off: the block carries no metal fill, and fill
+  is left to the chip (doc/integration.rst, Layers). A probe with the kit's
+  density rules on r18's GDS found Activ, GatPoly and Metal1 within their
+  bounds, and Metal2 to Metal5 (10.2 to 18.1%, against 35%) and TopMetal1
+  (7.7%, against 25%) below their minima (runs/r18_density_probe.rst).
 - The release run leaves out the kit's extra DRC rules, as sign-off does at a
   release over 10,000 cells; they ran and passed in r16, r17 and r18.
 - Power is from a zero-delay simulation, so glitch power is left out.
 - No scan capture mode is constrained; mode shift signs off shifting only.
-- The strict antenna check has no planted fault; release 1.0's GDS is the
-  input on which it was seen to fail. The decap report has none either;
-  release 1.1's database is its failing input.
-- The pin, strap and outline figures of the integration notes were read on
-  r10's database; the LEF of r16 equals r10's byte for byte.
+- The decap capacitance script (`make decap-capacitance`) has no planted
+  fault; each of its failure paths was tried once by hand.
 
 ## Hand-off views
 
@@ -162,6 +169,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make decap-capacitance`, `make decap-report` | the decap cells' capacitance from ngspice on the kit's models, and the decap in the final database |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) |
 | `make port-paths` | the worst setup and hold path of each port group, at both corners in both modes, from the final database and sign-off's extraction (`build/reports/port_paths.txt`) |
+| `make integration-figures` | the outline, pin ranges, clock and reset pin places and TopMetal1 straps that the integration notes quote, from the final database (`build/reports/integration_figures.txt`) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's case files from the reference model |
 
 `build/` is where every result goes. It is not committed.
