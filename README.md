@@ -89,9 +89,10 @@ untouched wire, and puts the decap back before it routes; on r16 pass 1 took
 setup from -0.201 to +0.033 ns with 26 cells and pass 2 changed nothing
 (runs/r16_port_buffers_decap.rst).
 
-CI (`bash .ci/run`) passed on commit c0452a7 in a fresh clone with an empty
-HOME in 3 minutes 45 seconds, and on df5675b, the release commit, in 4 minutes 7 seconds. The goals are left to the whole sign-off
-run, since the outline goal needs the routed layout.
+CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on df5675b, the
+release commit, in 4 minutes 7 seconds, and on 6d29f5f in 3 minutes 44 seconds.
+The goals are left to the whole sign-off run, since the outline goal needs the
+routed layout.
 
 ### Open, not checked, or left to the chip
 
