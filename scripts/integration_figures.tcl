@@ -1,8 +1,3 @@
-# INTEGRATION FIGURES
-# Prints the outline, the pin ranges of each edge, the clock and reset pin
-# places and the TopMetal1 supply straps of a final database, as the
-# integration notes quote them (make integration-figures). Reads ODB, writes
-# REPORT.
 foreach variable {ODB REPORT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} { error "$variable is not set" }
 }
