@@ -4,6 +4,7 @@ module accumulate
 (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
   input  logic                       read_request,
   input  logic [7:0]                 read_pixel,
   input  logic                       pixel_valid,
@@ -61,13 +62,20 @@ module accumulate
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (old_ready) begin
-      old_coherent_i <= coherent_rdata[COHERENT_WIDTH-1:0];
-      old_coherent_q <= coherent_rdata[2*COHERENT_WIDTH-1:COHERENT_WIDTH];
-      old_phase_i    <= phase_rdata[PHASE_SUM_WIDTH-1:0];
-      old_phase_q    <= phase_rdata[2*PHASE_SUM_WIDTH-1:PHASE_SUM_WIDTH];
-    end
+  logic old_clk;
+
+  clock_gate u_old_gate (
+    .clk         (clk),
+    .enable      (old_ready),
+    .test_enable (scan_en),
+    .gated_clk   (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    old_coherent_i <= coherent_rdata[COHERENT_WIDTH-1:0];
+    old_coherent_q <= coherent_rdata[2*COHERENT_WIDTH-1:COHERENT_WIDTH];
+    old_phase_i    <= phase_rdata[PHASE_SUM_WIDTH-1:0];
+    old_phase_q    <= phase_rdata[2*PHASE_SUM_WIDTH-1:PHASE_SUM_WIDTH];
   end
 
   // ADD AND WRITE BACK

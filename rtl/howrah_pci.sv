@@ -156,6 +156,7 @@ module howrah_pci
   stream_in u_stream_in (
     .clk             (clk_core),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tuser    (s_axis_tuser),
@@ -335,6 +336,7 @@ module howrah_pci
   accumulate u_accumulate (
     .clk              (clk_core),
     .reset_n          (core_reset_n),
+    .scan_en          (scan_en),
     .read_request     (acc_read_request),
     .read_pixel       (acc_read_pixel),
     .pixel_valid      (pixel_valid),

@@ -83,14 +83,21 @@ module output_stage
   logic [COUNT_WIDTH-1:0]   pixel_tile;
   logic [PRODUCT_WIDTH-1:0] offset_row;        // Booth offset plus the rounding half
   logic [PRODUCT_WIDTH-1:0] saturation_mask;   // bits at and above shift + 16
+  logic                     settings_clk;
 
-  always_ff @(posedge clk) begin
-    if (pass_start) begin
-      pixel_mode <= pass_mode;
-      pixel_shift <= pass_shift;
-      pixel_tile <= tile_count;
-      saturation_mask <= {PRODUCT_WIDTH{1'b1}} << ({1'b0, pass_shift} + 6'd16);
-    end
+  // The settings load once a pass, so their clock runs only on pass_start.
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (pass_start),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    pixel_mode <= pass_mode;
+    pixel_shift <= pass_shift;
+    pixel_tile <= tile_count;
+    saturation_mask <= {PRODUCT_WIDTH{1'b1}} << ({1'b0, pass_shift} + 6'd16);
   end
 
   logic [PRODUCT_WIDTH-1:0] offset_next;
@@ -102,10 +109,8 @@ module output_stage
     if (OFFSET_VARYING[b]) begin : g_register
       logic offset_bit;
 
-      always_ff @(posedge clk) begin
-        if (pass_start) begin
-          offset_bit <= offset_next[b];
-        end
+      always_ff @(posedge settings_clk) begin
+        offset_bit <= offset_next[b];
       end
 
       assign offset_bits[b] = offset_bit;
@@ -128,8 +133,8 @@ module output_stage
   end
 
   // DATAPATH CLOCK GATE
-  // Stages 1 to 7 are clocked only while a pixel is in them. The settings and
-  // the m_axis registers stay on the free-running clock.
+  // Stages 1 to 7 are clocked only while a pixel is in them. The m_axis
+  // registers stay on the free-running clock.
   logic datapath_clk;
 
   clock_gate u_datapath_gate (

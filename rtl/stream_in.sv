@@ -4,6 +4,7 @@ module stream_in
 (
   input  logic                                  clk,
   input  logic                                  reset_n,
+  input  logic                                  scan_en,
   input  logic [63:0]                           s_axis_tdata,
   input  logic                                  s_axis_tvalid,
   input  logic                                  s_axis_tuser,
@@ -124,12 +125,22 @@ module stream_in
   end
 
   // BEAT REGISTER
-  // The data register loads every cycle, since only a taken beat is written.
+  // The beat registers are clocked only for a beat that will be written, and
+  // hold their last beat otherwise, since every port below qualifies them
+  // with write_valid.
   logic        write_valid;
   logic        write_table;
   logic        write_half;    // delay RAM 1, or sample banks 2 and 3
   logic [7:0]  write_addr;
   logic [63:0] write_data;
+  logic        beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (restart | accept),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -139,7 +150,7 @@ module stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     write_table <= restart | in_table;
     write_half  <= beat[0] & ~restart;
     write_addr  <= beat[8:1] & {8{~restart}};
