@@ -66,9 +66,19 @@ export DONT_BUFFER_PORTS = 1
 export PORT_BUFFER_SEARCH = 40
 
 # CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree, leaves included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Liberty's fanout limit of 8 binds the tree, leaves included. The buffer of
+# each level is derived in the specification (Clock trees): the leaf buffer
+# drives eight register clock pins within the slew target, the tree buffer
+# eight buffer inputs and a long wire, and the root buffer only the longest
+# runs. The tree builder spaces its buffers by its own characterization of
+# those cells. The trim buffers at the leaves are leaf buffers too.
+export CLOCK_LEAF_BUFFER = sg13g2_buf_2
+export CLOCK_TREE_BUFFER = sg13g2_buf_4
+export CLOCK_ROOT_BUFFER = sg13g2_buf_8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TREE_BUFFER) $(CLOCK_ROOT_BUFFER)} \
+  -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_TREE_BUFFER) \
+  -sink_clustering_buffer $(CLOCK_LEAF_BUFFER) -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl

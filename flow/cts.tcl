@@ -124,6 +124,79 @@ foreach x [lsort -integer [dict keys $columns]] {
 }
 estimate_parasitics -placement
 
+# SUBTREE TRIM
+# A clock gate whose registers all arrive more than CLOCK_SKEW_TARGET ahead
+# of the latest register is delayed as a whole, by a delay cell in front of
+# its clock pin, so that one cell does the work of a trim buffer at each of
+# its leaves. The shift never takes the gate's latest register past the
+# latest of the block.
+proc clock_gate_above {sink} {
+  set net [$sink getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set gate_delays [dict create sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.12]
+set gate_shifted 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set latest 0.0
+  set spans [dict create]
+  dict for {pin corners} $pins {
+    set time [expr {[dict get $corners $corner] * 1e9}]
+    set latest [expr {max($latest, $time)}]
+    set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} continue
+    if {![dict exists $spans $gate]} {
+      dict set spans $gate [list $time $time]
+    }
+    lassign [dict get $spans $gate] low high
+    dict set spans $gate [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+  }
+  set floor [expr {$latest - $::env(CLOCK_SKEW_TARGET)}]
+  set added 0
+  dict for {gate span} $spans {
+    lassign $span low high
+    if {$low >= $floor} continue
+    set room [expr {min($floor - $low + 0.03, $latest - $high)}]
+    set cell ""
+    dict for {candidate delay} $gate_delays {
+      if {$cell eq "" && $delay <= $room} {
+        set cell $candidate
+      }
+    }
+    if {$cell eq ""} continue
+    lassign [$gate getLocation] x y
+    set delay [place_cell $cell clk_core_gate_delay_$gate_shifted $x $y]
+    set net [clock_net clk_core_gate_delay_net_$gate_shifted]
+    set clock_pin [$gate findITerm CLK]
+    [$delay findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$delay findITerm X] connect $net
+    incr gate_shifted
+    incr added
+  }
+  estimate_parasitics -placement
+  puts [format "Subtree trim pass %d: latest %.3f ns, %d clock gates delayed" $pass $latest $added]
+  if {$added == 0} break
+}
+puts "Clock gates delayed for skew: $gate_shifted"
+
 # REGISTER SKEW TRIM
 # The tree builder leaves the registers of the output stage, which sit on
 # both sides of the accumulator pair, and the ungated registers spread over
@@ -155,7 +228,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set sinks [dict get $leaf_sinks $net]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 1}]] / [llength $sinks]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 2}]] / [llength $sinks]}]
-    set buffer [place_cell sg13g2_buf_4 clk_core_trim_$trimmed $x $y]
+    set buffer [place_cell $::env(CLOCK_LEAF_BUFFER) clk_core_trim_$trimmed $x $y]
     set leaf [clock_net clk_core_trim_net_$trimmed]
     foreach sink [dict get $leaf_sinks $net] {
       $sink disconnect
@@ -232,6 +305,25 @@ foreach inst $srams {
     append line [format "  %s %.3f ns (%.3f before the registers)" $at $time [expr {$mean * 1e9 - $time}]]
   }
   puts $report $line
+}
+
+# Clock cells by type, the tree builder's dummy loads included
+set clock_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkload* [$inst getName]]} {
+    dict incr clock_cells "$master (dummy load)"
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+      dict incr clock_cells $master
+      break
+    }
+  }
+}
+foreach master [lsort [dict keys $clock_cells]] {
+  puts $report [format "clock cells  %-36s %5d" $master [dict get $clock_cells $master]]
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/4_clock_arrival.rpt]
