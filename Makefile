@@ -120,7 +120,7 @@ final-parasitics:
 # SIGN-OFF
 # The project's own checks, judged on the final database. Scripts added later
 # join this list.
-SIGNOFF_CHECKS = check-floorplan check-constraints check-own check-antenna-strict decap-report
+SIGNOFF_CHECKS = check-floorplan check-constraints check-own check-antenna-strict decap-report power-breakdown
 
 # Every step runs, and the target fails if any of them failed. SIGNOFF_ARGS
 # can add --record, which writes the run's figures to runs/signoff.csv.

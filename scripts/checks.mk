@@ -155,6 +155,31 @@ power-sources:
 	  $(POWER_TOML) > $(POWER_DIR)/howrah_pci.toml
 	mv $(POWER_DIR)/howrah_pci.toml $(POWER_TOML)
 
+# POWER BREAKDOWN
+# Sign-off's typical power of the final database split into clock network,
+# registers and the rest, from the inputs of sign-off's own power step, each
+# of which can be set on the command line (BREAKDOWN_ACTIVITY=...). Sign-off
+# models the SRAMs with its own copies of their Liberty files, so those
+# copies are read here too.
+POWER_SIGNOFF = build/signoff/howrah_pci
+BREAKDOWN_ODB ?= $(FINAL_ODB)
+BREAKDOWN_SPEF ?= $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+BREAKDOWN_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
+BREAKDOWN_PORTS ?= $(POWER_SIGNOFF)/power/ports.sdc
+BREAKDOWN_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(POWER_SIGNOFF)/power/macro0.lib $(POWER_SIGNOFF)/power/macro1.lib
+BREAKDOWN_REPORT ?= $(POWER_SIGNOFF)/report.json
+BREAKDOWN_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
+BREAKDOWN_THREADS ?= 4
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@BREAKDOWN_ODB=$(BREAKDOWN_ODB) BREAKDOWN_SPEF=$(BREAKDOWN_SPEF) BREAKDOWN_ACTIVITY=$(BREAKDOWN_ACTIVITY) \
+	  BREAKDOWN_PORTS=$(BREAKDOWN_PORTS) BREAKDOWN_LIBS="$(BREAKDOWN_LIBS)" BREAKDOWN_REPORT=$(BREAKDOWN_REPORT) \
+	  BREAKDOWN_INSTANCES=$(BREAKDOWN_INSTANCES) BREAKDOWN_OUT=$(POWER_DIR)/breakdown.txt \
+	  $(OPENROAD) -no_init -threads $(BREAKDOWN_THREADS) -exit scripts/power_breakdown.tcl
+
 # STRICT ANTENNA CHECK
 # The kit's antenna deck made stricter at run time, on the final GDS: a net
 # counts as protected on a layer only where diffusion joins it by that layer
