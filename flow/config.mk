@@ -71,10 +71,14 @@ export PORT_BUFFER_SEARCH = 40
 # drives eight register clock pins within the slew target, the tree buffer
 # eight buffer inputs and a long wire, and the root buffer only the longest
 # runs. The tree builder spaces its buffers by its own characterization of
-# those cells. The trim buffers at the leaves are leaf buffers too.
+# those cells. The trim at the leaves uses the tree buffer, whose delay
+# varies less with its load than the leaf buffer's: with sg13g2_buf_2 the trim
+# overshot the latest register and ran away on the gated RTL's placement
+# (0.335 ns against 0.192 ns with sg13g2_buf_4).
 export CLOCK_LEAF_BUFFER = sg13g2_buf_2
 export CLOCK_TREE_BUFFER = sg13g2_buf_4
 export CLOCK_ROOT_BUFFER = sg13g2_buf_8
+export CLOCK_TRIM_BUFFER = $(CLOCK_TREE_BUFFER)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TREE_BUFFER) $(CLOCK_ROOT_BUFFER)} \
   -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_TREE_BUFFER) \

@@ -202,7 +202,13 @@ puts "Clock gates delayed for skew: $gate_shifted"
 # both sides of the accumulator pair, and the ungated registers spread over
 # about 0.37 ns at the slow corner. Each leaf net whose registers all arrive
 # more than CLOCK_SKEW_TARGET ahead of the latest register gets a buffer in
-# front of those registers, and the pass repeats on the new arrivals.
+# front of those registers, and the pass repeats on the new arrivals. A leaf
+# that the buffer would take past the latest register is left alone, since
+# otherwise each pass moves the latest arrival and the trim runs away (1,234
+# trims and 0.256 ns on the first placement of the gated RTL). The buffer's
+# delay starts from a guess and is then the mean of what it gave.
+set trim_delay 0.20
+set trims [dict create]
 set trimmed 0
 for {set pass 0} {$pass < 4} {incr pass} {
   lassign [::clock_arrival::measure clk_core] name pins means
@@ -219,16 +225,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     dict lappend leaf_sinks $net $sink
   }
+  set gains {}
+  dict for {net before} $trims {
+    lappend gains [expr {[dict get $leaf_arrival $net] - $before}]
+  }
+  if {[llength $gains] > 0} {
+    set trim_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+  }
+  set trims [dict create]
   set floor [expr {$latest - $::env(CLOCK_SKEW_TARGET)}]
   set added 0
   dict for {net time} $leaf_arrival {
-    if {$time >= $floor || [$net getFirstOutput] eq "NULL"} continue
+    if {$time >= $floor || $time + $trim_delay > $latest || [$net getFirstOutput] eq "NULL"} continue
     # The buffer goes to the middle of its registers, since a leaf net can
     # run a long way from its driver (one ran 300 um on r06).
     set sinks [dict get $leaf_sinks $net]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 1}]] / [llength $sinks]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 2}]] / [llength $sinks]}]
-    set buffer [place_cell $::env(CLOCK_LEAF_BUFFER) clk_core_trim_$trimmed $x $y]
+    set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_core_trim_$trimmed $x $y]
     set leaf [clock_net clk_core_trim_net_$trimmed]
     foreach sink [dict get $leaf_sinks $net] {
       $sink disconnect
@@ -236,11 +250,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $leaf
+    dict set trims $leaf $time
     incr trimmed
     incr added
   }
   estimate_parasitics -placement
-  puts [format "Skew trim pass %d: latest %.3f ns, %d leaves delayed" $pass $latest $added]
+  puts [format "Skew trim pass %d: latest %.3f ns, trim delay %.3f ns, %d leaves delayed" $pass $latest $trim_delay $added]
   if {$added == 0} break
 }
 puts "Clock leaves delayed for skew: $trimmed"
