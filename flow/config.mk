@@ -145,8 +145,11 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 # ECO
 # The ECO times the routed block with sign-off's extraction. Its margins cover
 # the routing after the repair: setup and hold in ns, slew and capacitance in
-# percent.
+# percent. The hold margin was 0.05 ns until the output stage's settings got
+# a clock gate of their own: they are clocked about 0.19 ns ahead of the
+# m_axis registers at the fast corner, and the routed hold came to +0.052 ns
+# (r20) against release 1.2's +0.072 ns.
 export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.08
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 30
