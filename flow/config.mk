@@ -68,19 +68,21 @@ export PORT_BUFFER_SEARCH = 40
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree, leaves included. The buffer of
 # each level is derived in the specification (Clock trees): the leaf buffer
-# drives eight register clock pins within the slew target, the tree buffer
-# eight buffer inputs and a long wire, and the root buffer only the longest
-# runs. The tree builder spaces its buffers by its own characterization of
-# those cells. The trim at the leaves uses the tree buffer, whose delay
-# varies less with its load than the leaf buffer's: with sg13g2_buf_2 the trim
-# overshot the latest register and ran away on the gated RTL's placement
-# (0.335 ns against 0.192 ns with sg13g2_buf_4).
+# drives eight register clock pins within the slew target, and the tree and
+# root buffers eight buffer inputs and the long runs across the core. The tree
+# builder spaces its buffers by its own characterization of those cells.
+# With sg13g2_buf_4 in the tree, nets of up to 171 fF routed at 284 ps of slew
+# and the register skew grew from 0.192 ns at the tree to 0.463 ns routed
+# (r20). The trim at the leaves uses sg13g2_buf_4, whose delay varies less
+# with its load than the leaf buffer's: with sg13g2_buf_2 the trim overshot the
+# latest register and ran away on the gated RTL's placement (0.335 ns against
+# 0.192 ns).
 export CLOCK_LEAF_BUFFER = sg13g2_buf_2
-export CLOCK_TREE_BUFFER = sg13g2_buf_4
+export CLOCK_TREE_BUFFER = sg13g2_buf_8
 export CLOCK_ROOT_BUFFER = sg13g2_buf_8
-export CLOCK_TRIM_BUFFER = $(CLOCK_TREE_BUFFER)
+export CLOCK_TRIM_BUFFER = sg13g2_buf_4
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TREE_BUFFER) $(CLOCK_ROOT_BUFFER)} \
+  -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TRIM_BUFFER) $(CLOCK_TREE_BUFFER)} \
   -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_TREE_BUFFER) \
   -sink_clustering_buffer $(CLOCK_LEAF_BUFFER) -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
