@@ -153,5 +153,11 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 # (r20) against release 1.2's +0.072 ns.
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.08
+
+# The ECO also trims the leaves of clk_core whose registers all arrive more
+# than this far ahead of the latest one, in ns at the slow corner on the
+# extracted wires. The register tree spread from 0.204 ns at the tree's stage
+# to 0.315 ns routed (r22), against 0.3 ns allowed.
+export ECO_SKEW_TARGET = 0.27
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 30

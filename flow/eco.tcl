@@ -65,6 +65,40 @@ foreach corner $::env(CORNERS) {
 }
 puts "ECO pass $pass: $misses limits missed"
 
+# REGISTER SKEW
+# The trim before routing works on estimated wires, and the routed tree can
+# spread further. Each leaf whose registers all arrive more than
+# ECO_SKEW_TARGET ahead of the latest register at the slow corner, on the
+# extracted wires, gets a trim buffer amid its registers, unless the buffer
+# would take it past the latest register.
+set corner [lindex $::env(CORNERS) 0]
+lassign [::clock_arrival::measure clk_core] name pins means
+set leaf_arrival [dict create]
+set leaf_sinks [dict create]
+set latest 0.0
+set earliest 1e9
+dict for {pin corners} $pins {
+  set time [expr {[dict get $corners $corner] * 1e9}]
+  set latest [expr {max($latest, $time)}]
+  set earliest [expr {min($earliest, $time)}]
+  set sink [sta::sta_to_db_pin $pin]
+  set net [$sink getNet]
+  if {![dict exists $leaf_arrival $net] || [dict get $leaf_arrival $net] < $time} {
+    dict set leaf_arrival $net $time
+  }
+  dict lappend leaf_sinks $net $sink
+}
+set skew_trims {}
+if {$latest - $earliest > $::env(ECO_SKEW_TARGET)} {
+  set floor [expr {$latest - $::env(ECO_SKEW_TARGET)}]
+  dict for {net time} $leaf_arrival {
+    if {$time >= $floor || $time + 0.2 > $latest || [$net getFirstOutput] eq "NULL"} continue
+    lappend skew_trims $net
+  }
+}
+puts [format "ECO pass %d: register skew %.3f ns at %s, %d leaves to trim" $pass [expr {$latest - $earliest}] $corner [llength $skew_trims]]
+incr misses [llength $skew_trims]
+
 # STATE BEFORE THE REPAIR
 # Each net's pins with their cells' masters and places, so that only the nets
 # that the repair touched lose their wires.
@@ -113,6 +147,27 @@ if {$misses > 0} {
     incr added
   }
   puts "ECO pass $pass: hold delay cells at single pins: $added"
+
+  # SKEW TRIM
+  set trimmed 0
+  foreach net $skew_trims {
+    set sinks [dict get $leaf_sinks $net]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 2}]] / [llength $sinks]}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)] eco_trim_${pass}_$trimmed]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block eco_trim_net_${pass}_$trimmed]
+    $leaf setSigType CLOCK
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    incr trimmed
+  }
+  puts "ECO pass $pass: trim buffers added for skew: $trimmed"
 
   # REPAIR
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
