@@ -250,3 +250,40 @@ logic, and release 1.2 carries the fixes.
        the ECO (specification, Decoupling).
      - ``make decap-report`` in ``make signoff``; sign-off's routing and DRC
        checks on runs r16 and r18
+
+Clock power
+-----------
+
+The power breakdown of release 1.2's final database (``make power-breakdown``
+on r18, runs/power_breakdown_r18.txt) gave the cases C1 and C2. Release 1.3
+carries the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The register tree is ``sg13g2_buf_16`` at every level with a buffer
+       every 100 um, 913 of them taking 13.87 mW, and 472 trim buffers take
+       2.79 mW more. The clock network draws 18.68 of the block's 52.60 mW,
+       more than the 3,357 registers it clocks (16.74 mW).
+     - serious
+     - Each level's buffer sized from its load and the slew target, the trim
+       kept within the latest arrival and clock gates trimmed as a whole
+       (specification, Clock trees).
+     - ``make power-breakdown`` in ``make signoff``; check-clock-skew
+   * - C2
+     - Registers that hold their value in most cycles are clocked in every
+       cycle: the accumulators' old values (89 registers, enabled in 11.4% of
+       cycles), the output stage's pass settings (75, loaded once a pass) and
+       the stream input's beat registers (75, written only for a taken beat),
+       1.32 mW together.
+     - moderate
+     - A clock gate for each group through ``clock_gate``, with its test
+       enable on ``scan_en`` (specification, Clock gating).
+     - the locked testbench, sign-off's equivalence and gating checks

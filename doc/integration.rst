@@ -4,22 +4,25 @@ Integration notes
 Howrah-PCI is delivered as one flat hard macro, 1947.36 x 986.58 um, with its
 eight SRAMs inside. These notes give what the chip top needs to place it, feed
 it, clock it, time it and test it. Every figure names the run it comes from.
-Release 1.2 puts a fixed buffer beside every port pin and decap in the free
-sites of every row. Run r16 built it first and wrote the committed views, and
-runs r17 and r18, make signoff from a clean build of c0452a7 and of the
-release commit df5675b, rebuilt them equal (runs/release_1_2.rst). Release 1.1 (run r15, commit 3000844)
-differs by its port boundary, which moved with each placement, and by having
-no decap. The section What these notes rest on says which run each figure
-comes from.
+Release 1.3 rebuilds the register tree from smaller buffers and adds three
+clock gates, which cuts the block's power on the workload from 52.60 to 41.10
+mW. Run r24 wrote the committed views, and run r25, make signoff from a clean
+build of the release commit, rebuilt them equal (runs/release_1_3.rst). The
+outline, the pin ranges, the supply straps and the port budgets are those of
+release 1.2, while the clock insertion, the Liberty models and the order of
+pins within their ranges changed. Release 1.2 (runs r16 and r18, commit
+df5675b) differs by its clock tree, and release 1.1 (run r15, commit 3000844)
+also by its port boundary and by having no decap. The section What these notes
+rest on says which run each figure comes from.
 
 Views
 -----
 
 ``make views`` writes the hand-off views under ``build/views/`` from the final
-database. The views of this hand-off, release 1.2, are those of run r16, which
+database. The views of this hand-off, release 1.3, are those of run r24, which
 are committed under ``views/`` (the LEF, the two Liberty models and the
-stage-balance, fanout and clock insertion reports), and runs r17 and r18
-rebuilt them equal.
+stage-balance, fanout and clock insertion reports), and run r25 rebuilt them
+equal.
 
 =========================  ========================================  ==========================================
 View                       File                                      Contents
@@ -76,9 +79,10 @@ north    Metal2  0.20 x 0.72     x 1531.68 to 1936.80         ``ahb_*``, ``irq``
                                                               ``rst_fabric_n``
 =======  ======  ==============  ===========================  ========================================  =====
 
-The clock and reset pins on r10 and r18: ``clk_core`` at y = 846.30 um and
+The clock and reset pins on r24: ``clk_core`` at y = 846.30 um and
 ``rst_core_n`` at y = 174.30 um on the west edge, ``clk_fabric`` at x =
-1585.44 um and ``rst_fabric_n`` at x = 1587.36 um on the north edge. The pin
+1585.44 um and ``rst_fabric_n`` at x = 1588.32 um on the north edge
+(1587.36 um on r10 and r18). The pin
 placer orders pins within each range, so positions can move between runs while
 the ranges stay within the regions that ``flow/pins.tcl`` sets.
 
@@ -88,31 +92,37 @@ Port loads and drive
 Every port that reaches a cell has a buffer of its own beside its pin, fixed
 before the block is placed: an ``sg13g2_buf_4`` on each data, reset, control
 and output port, and the first buffer of the tree on each clock port. The
-buffer lies at most 29.4 um from its pin, and its stub carries at most 9.4 fF
-of wire at the slow corner (``make check-port-boundary`` on run r16). So the
+buffer lies at most 28.6 um from its pin, and its stub carries at most 9.6 fF
+of wire at the slow corner (``make check-port-boundary`` on run r24). So the
 load and drive that the top sees stay the same whatever placement, repair or
-an ECO inside the block do. The 25 inputs that reach no cell load nothing. The
-figures below are read from the Liberty models of run r16 (pin capacitance,
-and for outputs the clock-to-output delay and transition into the
-constraints' 20 fF and the transition's slope against load).
+an ECO inside the block do. The 25 inputs that reach no cell load nothing, and
+six ``ahb_hrdata`` bits are driven by constants and have no timing arc. The
+figures below are read from the Liberty models of run r24 by
+``scripts/port_loads.py`` (pin capacitance, and for outputs the
+clock-to-output delay and transition into the constraints' 20 fF, the larger
+of rise and fall, and the rise transition's slope against load).
 
 ======  ==============================  ===========================  ===========================
 Edge    Ports                           Slow, 1.08 V, 125 C          Fast, 1.32 V, -40 C
 ======  ==============================  ===========================  ===========================
-west    68 stream and reset inputs      6.2 to 13.3 fF               6.3 to 11.9 fF
-west    ``clk_core``                    20.8 fF                      22.4 fF
-west    ``s_axis_tready``               pin 1.3 fF, 3.04 to 3.13     pin 1.0 fF, 1.31 to 1.35
-                                        ns, 0.06 to 0.08 ns,         ns, 0.025 to 0.031 ns,
-                                        1.1 to 1.3 ns/pF             0.46 to 0.56 ns/pF
-east    34 ``m_axis_*`` outputs         pin 1.4 to 4.3 fF, 2.97 to   pin 1.1 to 3.3 fF, 1.29 to
-                                        3.72 ns, 0.06 to 0.11 ns,    1.52 ns, 0.024 to 0.041 ns,
-                                        1.0 to 1.3 ns/pF             0.43 to 0.57 ns/pF
-north   30 inputs that reach a cell     6.4 to 14.1 fF               6.4 to 12.5 fF
-north   ``clk_fabric``                  14.6 fF                      14.6 fF
-north   39 outputs                      pin 1.1 to 4.7 fF, 1.05 to   pin 0.9 to 3.7 fF, 0.45 to
-                                        3.86 ns, 0.05 to 0.10 ns,    1.58 ns, 0.021 to 0.039 ns,
-                                        1.0 to 1.4 ns/pF             0.43 to 0.60 ns/pF
+west    68 stream and reset inputs      6.2 to 14.0 fF               6.3 to 12.4 fF
+west    ``clk_core``                    20.5 fF                      22.1 fF
+west    ``s_axis_tready``               pin 1.3 fF, 3.18 ns,         pin 1.0 fF, 1.31 ns,
+                                        0.074 ns, 1.3 ns/pF          0.030 ns, 0.6 ns/pF
+east    34 ``m_axis_*`` outputs         pin 1.1 to 4.2 fF, 3.05 to   pin 0.9 to 3.3 fF, 1.25 to
+                                        4.16 ns, 0.068 to 0.123 ns,  1.63 ns, 0.029 to 0.046 ns,
+                                        1.1 to 1.4 ns/pF             0.5 to 0.6 ns/pF
+north   30 inputs that reach a cell     6.3 to 14.3 fF               6.4 to 12.7 fF
+north   ``clk_fabric``                  15.6 fF                      15.4 fF
+north   33 outputs with a timing arc    pin 1.5 to 5.2 fF, 1.10 to   pin 1.2 to 4.1 fF, 0.45 to
+                                        3.79 ns, 0.062 to 0.106 ns,  1.47 ns, 0.027 to 0.040 ns,
+                                        1.2 to 1.4 ns/pF             0.5 to 0.6 ns/pF
 ======  ==============================  ===========================  ===========================
+
+The ``m_axis`` registers sit on the latest branch of the new register tree,
+so their clock-to-output grew from at most 3.72 ns in release 1.2 to 4.16 ns
+at the slow corner, counted from the clock pin. Their budget of 3.4 ns counts
+from the registers' mean arrival and is met (Port budgets below).
 
 In release 1.1 the same model gave 16 inputs over 50 fF (``s_axis_tdata[13]``
 243 fF), 171 fF on ``clk_core`` and up to 163 fF of the block's own wire on an
@@ -174,10 +184,10 @@ levels add, so the limit is shared. The block claims 0.5% per rail (6 mV at
 1.20 V), and the chip must keep its own drop from the pads to the crossings
 within the remaining 2.5% (30 mV).
 
-On run r16 sign-off's static check, with the feed points above and the
-workload's average power of 52.60 mW at the typical corner (about 44 mA
-through each rail), gave a worst drop of 2.07 mV (0.172%) on ``VDD`` and 1.65
-mV (0.138%) on ``VSS`` (release 1.1, r15: 1.14 and 1.18 mV). That is about a
+On run r24 sign-off's static check, with the feed points above and the
+workload's average power of 41.10 mW at the typical corner (about 34 mA
+through each rail), gave a worst drop of 2.23 mV (0.186%) on ``VDD`` and 0.67
+mV (0.056%) on ``VSS`` (release 1.2, r16: 2.07 and 1.65 mV at 52.60 mW). That is about a
 third of the block's share, which leaves room for a heavier workload or a
 somewhat coarser chip grid. Either must be confirmed by running the check
 again.
@@ -185,10 +195,10 @@ again.
 Decoupling
 ~~~~~~~~~~
 
-The block holds 49,383 decap cells in the free sites of its rows, 1.62 nF at
-the typical corner (run r16). The specification (Power grid, Decoupling)
-derives the need from the workload's power: a cycle's switched charge, 329 pC,
-held within a 48 mV droop by the decap alone would take 6.6 nF, so the chip's
+The block holds 52,265 decap cells in the free sites of its rows, 1.71 nF at
+the typical corner (run r24). The specification (Power grid, Decoupling)
+derives the need from the workload's power: a cycle's switched charge, 257 pC,
+held within a 48 mV droop by the decap alone would take 5.1 nF, so the chip's
 own decoupling near the block must supply the rest within the cycle. Dynamic
 drop was not analysed, since no tool on this machine models it.
 
@@ -198,14 +208,14 @@ Clocks
 ``clk_core`` and ``clk_fabric`` are asynchronous, and the top needs no fixed
 relation between them. Each clock pin drives one buffer beside it, the first
 cell of the block's tree (``sg13g2_buf_16`` for ``clk_core``,
-``sg13g2_buf_8`` for ``clk_fabric``), so the pins load 20.8 and 14.6 fF at the
-slow corner and 22.4 and 14.6 fF at the fast corner (run r16). The block was
+``sg13g2_buf_8`` for ``clk_fabric``), so the pins load 20.5 and 15.6 fF at the
+slow corner and 22.1 and 15.4 fF at the fast corner (run r24). The block was
 timed with a ``sg13g2_buf_4`` driving every input, the clock pins included.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Insertion delay from each clock pin to the block's registers, on run r16 with
+Insertion delay from each clock pin to the block's registers, on run r24 with
 sign-off's extraction (``views/howrah_pci_insertion.rpt``, written by ``make
 views``), without derates and with no driver at the clock pins, as the
 Liberty models count it:
@@ -214,30 +224,37 @@ Liberty models count it:
 Clock           Corner    Registers (ns), minimum,   SRAM clock pins (ns)
                           mean, maximum
 ==============  ========  =========================  ===============================
-``clk_core``    slow      1.938, 2.079, 2.210        1.263 to 1.363
-``clk_core``    typical   1.252, 1.342, 1.443        0.789 to 0.846
-``clk_core``    fast      0.869, 0.936, 1.033        0.533 to 0.577
-``clk_fabric``  slow      0.539, 0.544, 0.551        none
-``clk_fabric``  typical   0.347, 0.350, 0.356        none
-``clk_fabric``  fast      0.236, 0.238, 0.243        none
+``clk_core``    slow      2.019, 2.111, 2.284        1.282 to 1.358
+``clk_core``    typical   1.254, 1.321, 1.422        0.797 to 0.847
+``clk_core``    fast      0.821, 0.878, 0.958        0.537 to 0.575
+``clk_fabric``  slow      0.486, 0.489, 0.494        none
+``clk_fabric``  typical   0.307, 0.309, 0.312        none
+``clk_fabric``  fast      0.209, 0.211, 0.213        none
 ==============  ========  =========================  ===============================
 
+Release 1.3 rebuilt the register tree from smaller buffers (specification,
+Clock trees). Against release 1.2 (r16) the ``clk_core`` mean moved from 2.079
+to 2.111 ns at the slow corner and from 0.936 to 0.878 ns at the fast corner,
+and the spread of the registers went from 0.272 to 0.265 ns at the slow corner
+with the constraints' driver. ``clk_fabric`` got
+faster by about 0.05 ns at the slow corner. The Liberty models changed with
+it, so a top that was balanced to release 1.2 must be balanced again.
+
 Sign-off measures the mean with the constraints' ``sg13g2_buf_4`` driving the
-clock pin, and so reads 2.137, 1.376 and 0.957 ns for ``clk_core`` and 0.590,
-0.377 and 0.253 ns for ``clk_fabric`` on r16, as the same report gives. The
-difference is that driver's delay into the pin's buffer. With the pin's load
-now a single buffer, it is 0.058 ns at the slow corner, where release 1.1's
-171 fF pin made it 0.273 ns.
+clock pin, and so reads 2.169, 1.355 and 0.898 ns for ``clk_core`` and 0.538,
+0.337 and 0.227 ns for ``clk_fabric`` on r24, as the same report gives. The
+difference is that driver's delay into the pin's buffer, 0.058 ns at the slow
+corner.
 
 The port budgets below count from the registers' mean arrival, not from the
 clock pin. So the top must balance its own flops that exchange data with the
-block against that mean: the top's tree must reach ``clk_core`` 2.079 ns
-(slow), 1.342 ns (typical) or 0.936 ns (fast) earlier than it reaches the flops
+block against that mean: the top's tree must reach ``clk_core`` 2.111 ns
+(slow), 1.321 ns (typical) or 0.878 ns (fast) earlier than it reaches the flops
 of the sample stream source and the pixel stream sink, and ``clk_fabric``
-0.544, 0.350 or 0.238 ns earlier than the AHB-Lite master's flops. Whatever
+0.489, 0.309 or 0.211 ns earlier than the AHB-Lite master's flops. Whatever
 imbalance is left at any corner comes out of the port budgets. The Liberty
 models carry the insertion as the minimum and maximum clock tree path of each
-clock pin (for ``clk_core`` 1.263 and 2.210 ns slow, 0.533 and 1.033 ns fast).
+clock pin (rising, for ``clk_core`` 1.282 and 2.284 ns slow, 0.537 and 0.958 ns fast).
 The minimum is set by the SRAM clock pins, which are clocked early on purpose
 and exchange no data with ports, so the top should balance to the register
 mean and not to the minimum.
@@ -245,13 +262,13 @@ mean and not to the minimum.
 The block's own hold margins were signed off with the edge that a
 ``sg13g2_buf_4`` gives the clock pin, so the top's clock at the pin must be no
 slower than that. With an ideal edge at the pin, the worst hold slack inside
-the block reads +0.191 ns at the slow corner on r16 (the same report), against
-+0.190 ns at sign-off.
+the block reads +0.236 ns at the slow corner on r24 (the same report), against
++0.236 ns at sign-off.
 
 The SRAM clock lead and the skew inside the block are the block's own concern
 (see the specification, Clocks and resets). The registers on port paths lay
-within 0.113 ns of the mean for ``clk_core`` and 0.008 ns for ``clk_fabric`` at
-the slow corner on r16.
+within 0.172 ns of the mean at the slow corner on r24 (sign-off's port skew,
+0.113 ns on r16), and every ``clk_fabric`` register within 0.008 ns.
 
 Port budgets
 ------------
@@ -391,19 +408,21 @@ What these notes rest on
 ------------------------
 
 The pin, strap and outline figures were read from the r10 final database in
-OpenROAD, and again from the r18 final database by ``make
+OpenROAD, and again from the r18 and r24 final databases by ``make
 integration-figures`` (``scripts/integration_figures.tcl``), which gave the same
-figures. The LEF of r10 gives the same outline and pins, and the LEFs of r11,
-r14, r15, r16 and r18 equal it byte for byte. The insertion delays and the hold
-slack with an ideal clock edge come from ``scripts/clock_insertion.tcl`` (part
-of ``make views``) on the r16 final database with sign-off's slow, typical and
-fast extraction of it, one corner a session. The port loads and drives come
-from the r16 timing models that ``make views`` wrote, and the buffer distances
-and stubs from ``make check-port-boundary`` on r16. The port skew, hold, IR
-and power figures are from sign-off on r16, and the diode and decap counts
-were read from the r16 final database in OpenROAD. Runs r17 and r18 rebuilt
-the r16 database byte for byte and its views equal, as sign-off's rebuilt
-check found.
+ranges and straps; on r24 ``rst_fabric_n`` sits at x = 1588.32 um. The LEFs of
+r11 to r18 equal each other byte for byte, and the LEF of r24 moves pins of the
+north and east edges within their ranges, since the pin placer orders them
+afresh. The
+insertion delays and the hold slack with an ideal clock edge come from
+``scripts/clock_insertion.tcl`` (part of ``make views``) on the r24 final
+database with sign-off's slow, typical and fast extraction of it, one corner a
+session. The port loads and drives come from the r24 timing models that ``make
+views`` wrote, read by ``scripts/port_loads.py``, and the buffer distances and
+stubs from ``make check-port-boundary`` on r24. The port skew, hold, IR and
+power figures are from sign-off on r24, and the decap count from ``make
+decap-report`` on r24. The diode counts were read from the r16 final database
+in OpenROAD and were not read again.
 
 Sign-off on r10 failed its grid, routing and DRC checks (causes in its run
 record). Run r11, the clean build of 3644c4b with those fixed, gave SIGNOFF
@@ -411,4 +430,5 @@ PASS and passed the release bars (release 1.0). Run r15, the clean build of
 3000844 with the SRAM input diodes, gave SIGNOFF PASS and passed the release
 bars (release 1.1; runs/release_1_1.rst). Run r18, the clean build of
 df5675b with the port buffers and the decap, gave SIGNOFF PASS and passed the
-release bars (release 1.2; runs/release_1_2.rst).
+release bars (release 1.2; runs/release_1_2.rst). Run r25, the clean build of
+the release 1.3 commit, is recorded in runs/release_1_3.rst.

@@ -396,52 +396,115 @@ ns at the slow corner. Like every delay, the lead shrinks at the fast corner,
 to about half, and the SRAM hold times shrink further (0.80 to 0.31 ns for an
 address at mid-table slews).
 
-The lead as built on run r10, measured on sign-off's extraction with the 5%
-derates taken midway between early and late:
+The lead is counted from the registers' mean, so a faster or slower register
+tree moves the SRAM branch with it and not the derivation above. Release 1.3
+re-derived it against the new tree and kept 0.7 ns. The read data, the
+write-back and the input hold depend on the lead alone, and the SRAM branch
+shares only the port's buffer with the register tree, as before. What moved
+is the branch's delay cells: the register mean at the tree's stage came to
+2.106 ns at the slow corner (2.121 ns on r18), and the branch now holds 18
+delay cells (20 on r18), one to three ahead of each leaf buffer.
+
+The lead as built on run r24, measured on sign-off's extraction with the
+constraints' driver on the clock pin and no derates
+(``views/howrah_pci_insertion.rpt``):
 
 ========  ==================  ====================  ==================
 Corner    Register mean (ns)  SRAM ``A_CLK`` (ns)   Lead (ns)
 ========  ==================  ====================  ==================
-slow      2.130               1.335 to 1.383        0.747 to 0.795
-typical   1.360               0.829 to 0.843        0.517 to 0.531
-fast      0.936               0.538 to 0.550        0.386 to 0.398
+slow      2.169               1.340 to 1.416        0.753 to 0.829
+typical   1.355               0.832 to 0.882        0.473 to 0.523
+fast      0.898               0.558 to 0.596        0.302 to 0.340
 ========  ==================  ====================  ==================
 
-The worst slack of each kind of SRAM path in mode ``func`` on the same run:
+The worst slack of each kind of SRAM path in mode ``func`` on the same run,
+read with ``constraints/func.sdc`` on sign-off's extraction:
 
 =====================================================  ========  ========  ========
 Path (slack in ns)                                     slow      typical   fast
 =====================================================  ========  ========  ========
-read data to its capture register, setup               +1.240    +3.738    +5.132
-read data to its capture register, hold                +4.100    +2.359    +1.362
-register to ``A_DIN``, setup (write-back)              +2.341    +4.202    +5.257
-register to ``A_DIN``, hold                            +0.151    +0.137    +0.113
-register to ``A_ADDR``, hold                           +0.488    +0.340    +0.262
-register to ``A_MEN``, ``A_WEN`` or ``A_REN``, hold    +0.869    +0.545    +0.374
+read data to its capture register, setup               +1.225    +3.696    +5.049
+read data to its capture register, hold                +4.040    +2.376    +1.425
+register to ``A_DIN``, setup (write-back)              +1.996    +4.021    +5.185
+register to ``A_DIN``, hold                            +0.324    +0.188    +0.082
+register to ``A_ADDR``, hold                           +0.542    +0.326    +0.196
+register to ``A_MEN``, ``A_WEN`` or ``A_REN``, hold    +0.832    +0.461    +0.266
 =====================================================  ========  ========  ========
 
 Every SRAM path meets its check at every corner. The closest is write data
-hold, at the slow corner ``u_stream_in.write_data[17]`` into ``g_bank[0]``
-``A_DIN[17]``.
+hold at the fast corner, ``u_stream_in.write_data[25]`` into ``g_bank[2]``
+``A_DIN[25]``. The beat registers now launch from their own clock gate
+(Clock gating), and their hold at the SRAM inputs is repaired before routing
+(``SRAM_HOLD_MARGIN``) as before.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (7.5 ns) and ``clk_fabric`` (20 ns) are asynchronous. In mode
 ``shift`` both run at 40 ns. Every register is a scan flop on the rising edge.
-The figures in this section are from the database of run r10 with sign-off's
-extraction, mode ``func``, with the constraints' ``sg13g2_buf_4`` driving the
-clock pins and the 5% derates taken midway between early and late, which is
-how sign-off and the constraints measure the mean arrival. The integration
-notes give the same insertion counted from the clock pins without a driver.
+The figures in this section are from the final database of run r24 with
+sign-off's extraction, mode ``func``, with the constraints' ``sg13g2_buf_4``
+driving the clock pins and no derates (``views/howrah_pci_insertion.rpt``),
+which is how sign-off measures the mean arrival. The integration notes give
+the same insertion counted from the clock pins without a driver.
 
 Clock trees
 ~~~~~~~~~~~
 
 ``clk_core`` has two trees from its port. The register tree is built by the
-flow's tree builder and then adjusted by ``flow/cts.tcl``. The SRAM branch is
-built by ``flow/cts.tcl`` alone, after the SRAM clock pins have been kept off
-the tree builder's nets (``flow/sram_clock.tcl``).
+flow's tree builder from the placement and then adjusted by ``flow/cts.tcl``.
+The SRAM branch is built by ``flow/cts.tcl`` alone, after the SRAM clock pins
+have been kept off the tree builder's nets (``flow/sram_clock.tcl``).
+
+Release 1.2 built the register tree of ``sg13g2_buf_16`` at every level with a
+buffer every 100 um. On the workload that tree and its trim took 17.1 of the
+block's 52.6 mW, more than the registers it clocks (runs/power_breakdown_r18.txt).
+The tree is now sized from the loads it drives, as follows.
+
+* Slew. Sign-off allows 150 ps at the clock pins at the typical corner. Edges
+  are about 1.5 times slower at the slow corner, and we size every clock net
+  for 150 ps there, which leaves a third of the typical limit to routing
+  detours and to the slew arriving at each buffer.
+* Loads. A register's clock pin loads 2.75 fF (``sg13g2_sdfrbpq_1``, slow),
+  and Liberty's fanout limit of 8 binds every clock net, so the tree builder
+  clusters eight sinks within its default diameter of 50 um. Such a leaf
+  carries 22 fF of pins and about 100 um of Metal2 and Metal3, about 20 fF at
+  the slow corner's 1.12 capacitance scale. The tree above the leaves is
+  estimated on Metal4 and Metal5 (``flow/wire_rc.tcl``), 0.186 fF/um at the
+  slow corner.
+* Buffers. At 0.1 ns input slew the slow Liberty tables give 150 ps of output
+  slew at 21.7 fF for ``sg13g2_buf_1``, 43.1 fF for ``sg13g2_buf_2``, 82.8 fF
+  for ``sg13g2_buf_4`` and 171 fF for ``sg13g2_buf_8``. So the leaf buffer is
+  ``sg13g2_buf_2``. A tree buffer drives eight buffer inputs (20 to 28 fF),
+  which leaves ``sg13g2_buf_4`` about 300 um of wire and ``sg13g2_buf_8``
+  about 770 um. The tree builder's nets above the leaves run several hundred
+  um, and with ``sg13g2_buf_4`` in the tree some of them routed at 171 fF and
+  284 ps (run r20), so ``sg13g2_buf_8`` drives every level above the leaves
+  and ``sg13g2_buf_4`` serves as the trim buffer, where it drives at most
+  eight registers of one leaf.
+* Levels. 3,261 registers in groups of eight need 408 leaves, 51, 7 and 1
+  buffers above them, so four levels of fanout below the port's buffer. The
+  runs are longer than a buffer drives, since ``clk_core`` enters at the west
+  edge 846 um up and the farthest registers sit 1.9 mm east of it, so the
+  tree builder adds buffers along them by its own characterization of the
+  three cells. A gated register sees its clock gate as one more level.
+* Trim. Each clock gate's subtree is built apart, and the subtrees and the
+  ungated registers reach their leaves at different depths. ``flow/cts.tcl``
+  first delays, as a whole, each clock gate whose registers all arrive more
+  than ``CLOCK_SKEW_TARGET`` (0.18 ns) ahead of the latest register, by a
+  delay cell in front of the gate. Then each leaf whose registers all arrive
+  that early gets an ``sg13g2_buf_4`` of its own amid its registers, unless
+  that would take it past the latest register. The target is below the 0.3 ns
+  budget, since the spread grows once the block is routed (0.192 ns at the
+  tree and 0.272 ns routed on release 1.2).
+* Power. On the workload the tree, its trims and gates take 8.64 mW on r24,
+  against 18.68 mW in release 1.2 (runs/power_breakdown_r24.txt). The input
+  pins of the clock cells, which switched 20.3 pF a cycle, now switch 8.8 pF.
+  The cost is slew. Routed, the worst clock pin reaches 139.9 ps at the typical
+  corner (96.5 ps in release 1.2), since some leaves carry more wire than the
+  derivation allows, and sign-off's limit is 150 ps.
+
+The trees as built (run r24, cells from the port to a sink):
 
 .. list-table::
    :header-rows: 1
@@ -449,51 +512,84 @@ the tree builder's nets (``flow/sram_clock.tcl``).
 
    * - Tree
      - Sinks
-     - Cells from the port to a sink (run r10)
+     - Cells
    * - ``clk_core`` registers
      - 3,261
-     - 12 to 15 (15 for 1,286 and 14 for 1,450 of them): ``sg13g2_buf_16``
-       buffers in H-trees, one from the port and one below each of the 29
-       ``sg13g2_slgcp_1`` clock gates (908 buffers in all, 27 of them balancing
-       delays), the clock gate on 2,031 gated registers, and up to two of 610
-       ``sg13g2_buf_4`` trim buffers at the leaves (one for 3,159 registers,
-       two for 18)
+     - 9 to 16 cells, the port's buffer and the clock gate counted (11 for
+       1,068 and 15 for 972 of them): trees of 534 ``sg13g2_buf_8`` and 259
+       ``sg13g2_buf_2`` leaves from the tree builder, one below the port's
+       buffer and one below each of the 32 ``sg13g2_slgcp_1`` clock gates, 50
+       ``sg13g2_buf_8`` balancing delays on the ungated registers' trunk, 16
+       fanout-split ``sg13g2_buf_8``, one delay cell in front of one clock gate,
+       and 226 trim ``sg13g2_buf_4`` from the tree step and 44 from the ECO at
+       the leaves
    * - ``clk_core`` SRAMs
      - 8
-     - 6 to 7: a root ``sg13g2_buf_16`` at the port, one trunk
-       ``sg13g2_buf_16`` for each of the four SRAM columns in a chain along the
-       middle of the core, 14 delay cells for the lead
-       (``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_2``), one to three on the way
-       to each SRAM, and a leaf ``sg13g2_buf_8`` on the pin side of each SRAM,
-       outside its keep-out
+     - a root ``sg13g2_buf_16`` at the port, one trunk ``sg13g2_buf_16`` for
+       each of the four SRAM columns in a chain along the middle of the core,
+       18 delay cells for the lead (``sg13g2_dlygate4sd1_1``,
+       ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_2``), and a leaf ``sg13g2_buf_8``
+       on the pin side of each SRAM, outside its keep-out
    * - ``clk_fabric`` registers
      - 96
-     - 3: 17 ``sg13g2_buf_16`` and 2 ``sg13g2_buf_8`` that split the root's
-       16 loads into groups of at most eight
+     - 4, all ``sg13g2_buf_8``: the port's buffer, the tree builder's root,
+       one of two fanout-split buffers and one of 16 leaves
 
-The tree builder clusters eight sinks and places a buffer every 100 um, since
-Liberty's fanout limit of 8 binds every clock net. After the tree, the trim
-gives each leaf net whose registers all arrive more than ``CLOCK_SKEW_TARGET``
-(0.18 ns) ahead of the latest register a buffer of its own, placed amid its
-registers, and repeats on the new arrivals.
+Before routing the trim left 0.204 ns at the slow corner, on estimated wires
+(226 leaf trims, one clock gate delayed). Routed, the spread grew to 0.315 ns
+(r22), so the ECO trims again on the extracted wires: each leaf whose
+registers all arrive more than ``ECO_SKEW_TARGET`` (0.27 ns) ahead of the
+latest gets an ``sg13g2_buf_4``, and the next pass reads the result
+(runs/r24_clock_power.rst).
 
-Insertion delay at the registers (ns, run r10):
+Insertion delay at the registers (ns, run r24):
 
 ==============  ========  =====================================  ==========
 Clock           Corner    Minimum, mean, maximum                 Spread
 ==============  ========  =====================================  ==========
-``clk_core``    slow      2.034, 2.130, 2.248                    0.214
-``clk_core``    typical   1.293, 1.360, 1.457                    0.165
-``clk_core``    fast      0.889, 0.936, 1.023                    0.134
-``clk_fabric``  slow      0.516, 0.520, 0.525                    0.009
-``clk_fabric``  typical   0.328, 0.331, 0.334                    0.005
-``clk_fabric``  fast      0.217, 0.220, 0.221                    0.004
+``clk_core``    slow      2.077, 2.169, 2.342                    0.265
+``clk_core``    typical   1.288, 1.355, 1.457                    0.169
+``clk_core``    fast      0.841, 0.898, 0.979                    0.137
+``clk_fabric``  slow      0.534, 0.538, 0.542                    0.008
+``clk_fabric``  typical   0.334, 0.337, 0.340                    0.006
+``clk_fabric``  fast      0.225, 0.227, 0.229                    0.004
 ==============  ========  =====================================  ==========
 
 Clock gates are not counted as sinks, and the SRAM pins are given in Memories.
-The project's check-clock-skew reads sign-off's extraction without derates,
-and on r10 it gave the same spreads, 0.214 ns at the slow corner and 0.134 ns
-at the fast corner.
+The project's check-clock-skew reads sign-off's extraction without derates.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
+with its test enable on ``scan_en``. Its enable is taken in the cycle before
+the edge that it passes, and sign-off times it as a gating check at every
+corner. The table gives the share of ``clk_core`` edges that each gate passes
+on the sign-off workload (gate-level activity of run r20).
+
+==============================================  =====  ==========  ===================================
+Gate                                            Flops  Edges (%)   Enable
+==============================================  =====  ==========  ===================================
+``g_lane[0..2].u_norm_lane/g_gate[0..6]``       1,128  60 to 74    the stage's valid bit
+``u_crossbar.g_capture[0..3]``                  128    48 to 49    the bank's read in the cycle before
+``u_issue.u_residual_gate``                     80     12.2        ``fetch_capture``
+``u_issue.u_next_gate``                         96     12.2        ``residual_ready``
+``u_issue.u_table_gate``                        72     12.2        table stall released, or a start
+``u_output_stage/u_datapath_gate``              527    0.8         a pixel in stages 1 to 7
+``u_output_stage/u_settings_gate``              75     0.003       ``pass_start``, once a pass
+``u_accumulate.u_old_gate``                     88     11.4        ``old_ready``, the read data of
+                                                                   this unit's accumulator read
+``u_stream_in.u_beat_gate``                     74     25.9        a beat that will be written
+==============================================  =====  ==========  ===================================
+
+The last three gates came with release 1.3, each for registers that held
+their value in most cycles but were clocked in every one (design review, C2).
+The registers of the accumulator and output-stage gates loaded under the
+same enable before, through a multiplexer on their data input. The beat
+registers loaded in every cycle, and since every memory port qualifies them
+with ``write_valid``, they now hold the last written beat instead.
+The 1,230 registers left on the free-running clock change in most cycles
+(the sum tree's 557 toggle 0.30 times a cycle) or are few and small.
 
 Skew budget
 ~~~~~~~~~~~
@@ -506,10 +602,12 @@ and the 5% derate. Sign-off holds only the registers on port paths, to the
 larger of 3% of the period and 500 ps from the mean since the block holds
 SRAMs (0.5 ns for ``clk_core``, 0.6 ns for ``clk_fabric``). The 300 ps is
 therefore the project's own limit, and it binds every register.
-The trim aims at 0.18 ns because the spread grows once the design is routed: a
-0.22 ns target routed to 0.303 ns on r06. On r10 the spread was 0.214 ns at the
-slow corner on sign-off's extraction, and the 149 ``clk_core`` registers on
-port paths lay within 0.118 ns of the mean.
+The trim before routing aims at 0.18 ns because the spread grows once the
+design is routed (0.22 ns routed to 0.303 ns on r06, and 0.204 ns to 0.315 ns
+on r22), and the ECO's trim on the extracted wires aims at 0.27 ns. On r24
+the spread was 0.265 ns at the slow corner on sign-off's extraction, and the
+``clk_core`` registers on port paths lay within 0.172 ns of the mean
+(sign-off's port_skew_ns).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -750,21 +848,24 @@ finds the crossings in the floorplan database and writes them into the
 ``[power]`` table of the sign-off configuration: 175 points on ``VDD`` (25
 straps by 7 chip straps) and 182 on ``VSS`` (26 by 7).
 
-Sign-off's static IR check on run r16 used the workload's average power at the
-typical corner, 52.60 mW at 1.20 V, so about 44 mA through each rail:
+Sign-off's static IR check on run r24 used the workload's average power at the
+typical corner, 41.10 mW at 1.20 V, so about 34 mA through each rail:
 
 ==========  =========  ===========  ====================================================================
 Rail        Worst      Average      Where
 ==========  =========  ===========  ====================================================================
-``VDD``     2.07 mV    0.25 mV      ``clkbuf_4_15_0_port_buffer_clk_core_net_regs`` at (1244.88, 385.05) um
-``VSS``     1.65 mV    0.23 mV      ``delaybuf_31_clk_core`` at (805.68, 465.33) um
+``VDD``     2.23 mV    0.19 mV      ``clk_core_sram_root`` at (16.08, 838.65) um
+``VSS``     0.67 mV    0.17 mV      ``clkbuf_leaf_55_port_buffer_clk_core_net_regs`` at (345.78, 600.71) um
 ==========  =========  ===========  ====================================================================
 
-The worst drop is 0.17% of the supply on ``VDD`` and 0.14% on ``VSS``, against
+The worst drop is 0.19% of the supply on ``VDD`` and 0.06% on ``VSS``, against
 the specification's 3%, of which the block's share is set in the integration
-notes. Release 1.1 (r15) dropped 1.14 and 1.18 mV. The workload drew 52.60 mW
-on r16, of which the clock network takes 18.68 mW, the registers 16.74 mW, the
-logic 10.41 mW and the SRAMs 6.78 mW. The activity comes from a zero-delay
+notes. Release 1.2 (r16) dropped 2.07 and 1.65 mV, at tree buffers near the
+middle of the core. The worst ``VDD`` point is now the SRAM branch's root
+buffer, an ``sg13g2_buf_16`` beside the ``clk_core`` pin at the west edge,
+where the nearest feed points are far apart. The workload drew 41.10 mW on
+r24, of which the clock network takes 8.64 mW, the registers 15.64 mW, the
+logic 10.06 mW and the SRAMs 6.76 mW (runs/power_breakdown_r24.txt). The activity comes from a zero-delay
 simulation, so glitch power is left out, and no dynamic drop was analysed.
 
 Decoupling
@@ -792,36 +893,37 @@ NMOS, 1.97 nm for PMOS) gives 24.0 and 48.0 fF. The simulated figures are 74%
 of that, since the model also counts poly depletion and the depth of the
 inversion layer.
 
-The need follows from the workload's power. At 52.60 mW (typical corner, run
-r16) the block switches C_sw = P / (V^2 f) = 0.05260 / (1.2^2 x 133.33e6) =
-274 pF a cycle, so it draws Q = C_sw V = 329 pC from the supply in every
-cycle, 44 mA on average. Timing is signed off at the slow corner's 1.08 V,
+The need follows from the workload's power. At 41.10 mW (typical corner, run
+r24) the block switches C_sw = P / (V^2 f) = 0.04110 / (1.2^2 x 133.33e6) =
+214 pF a cycle, so it draws Q = C_sw V = 257 pC from the supply in every
+cycle, 34 mA on average. Timing is signed off at the slow corner's 1.08 V,
 10% under nominal, so no cell may see less. We assume that the chip's
 regulation and package take half of that window and leave 5% (60 mV) to the
 block. This split is our assumption, since the requirements fix only the slow
 corner and the 3% static limit. The block claims 0.5% per rail of static drop
 (the integration notes), 12 mV across both rails, which leaves dV = 48 mV (4%)
 for the droop within one cycle. Held by the decap alone, the switched charge
-asks for C_dec = C_sw (V / dV - 1) = 274 pF x 24 = 6.6 nF by charge sharing,
-or Q / dV = 6.9 nF.
+asks for C_dec = C_sw (V / dV - 1) = 214 pF x 24 = 5.1 nF by charge sharing,
+or Q / dV = 5.4 nF. Release 1.2 switched 274 pF and asked for 6.6 nF.
 
-On run r16 (``make decap-report``, typical corner) the final database holds:
+On run r24 (``make decap-report``, typical corner) the final database holds:
 
 =====================================  ===========  ==========  ================
 Decap                                  Cells        Area (um2)  Capacitance (pF)
 =====================================  ===========  ==========  ================
-``sg13g2_decap_8``                     41,777       530,601     1,482.0
-``sg13g2_decap_4``                     7,606        55,201      136.3
-total                                  49,383       585,803     1,618.4
-within 50 um of a clock tree driver    34,098                   1,083.4
-in the lanes' region                   14,460                   453.7
+``sg13g2_decap_8``                     44,303       562,684     1,571.7
+``sg13g2_decap_4``                     7,962        57,785      142.7
+total                                  52,265       620,469     1,714.3
+within 50 um of a clock tree driver    37,004                   1,180.6
+in the lanes' region                   14,458                   450.0
 =====================================  ===========  ==========  ================
 
-That is a quarter of the 6.6 nF. After the decap, 59,607 um2 of plain fill is
-left in the rows (gaps of three sites or less). The clock tree's drivers lie
+That is a third of the 5.1 nF. The smaller tree freed row sites, so the decap
+grew by 2,882 cells against release 1.2's 49,383. After the decap, 60,216 um2
+of plain fill is left in the rows (gaps of three sites or less). The clock tree's drivers lie
 all over the core, so two thirds of the decap is within 50 um of one of them.
 
-The need would take 2.4 mm2 of ``sg13g2_decap_8``, more than the whole die
+The need would take 1.8 mm2 of ``sg13g2_decap_8``, nearly the whole die
 (1.92 mm2), so the decap cells hold only part of a cycle's charge. The rest
 comes from the cells that do not switch in that cycle, the SRAM arrays, the
 grid and the chip's own supply network within the cycle, and none of these is

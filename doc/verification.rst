@@ -155,6 +155,9 @@ check-antenna-strict  the kit's antenna deck, made stricter at    the 384 SRAM i
                       joins it by that layer; ratio at most 220
 decap-report          decap cells counted in the final database   every decap cell removed from
                       with their capacitance; fails without any   the final database
+power-breakdown       sign-off's power split by group; every      the clock gates' activity
+                      group equal to sign-off's figure            removed from the copy's
+                                                                  workload activity
 ====================  ==========================================  ==============================
 
 The port boundary check reads the final database and sign-off's slow
@@ -209,6 +212,19 @@ Both faults were caught in run r18-release-2, a ``make release`` with the
 configuration of commit 32aca47 on r18's build: SIGNOFF PASS, 13 of 13 faults
 (22 minutes; the faults check took 811 s).
 
+``make signoff`` also runs ``make power-breakdown``, which reads the final
+database with sign-off's typical extraction, the workload's activity and the
+port loads of sign-off's own power step, and splits the power by group. It
+fails unless the total, the clock network, the registers, the SRAMs and the
+rest each equal sign-off's figure of the same database (whose digest must be
+among the report's inputs) and every instance equals sign-off's per-instance
+table. On a missing report, a report without its power section, a missing
+Liberty model and the slow extraction in place of the typical one it failed,
+each tried once on r18's build. Its planted fault
+(``tests/faults/truncated_activity.tcl``, release only) removes the 116
+activity lines of the clock gates from the copy's activity, and the breakdown
+then stops with ``power_breakdown: 116 pins have no activity from ...``.
+
 RTL freeze
 ----------
 
@@ -226,6 +242,16 @@ rounds on sign-off's parasitics), and setup is met at sign-off on r08. A later
 RTL change needs a reason from a report, a review finding or a failing test,
 and is recorded in runs/ with that reason. CI runs the coverage check on every
 landing.
+
+Release 1.3 made one such change, for power (commit e65862c). The power
+breakdown of release 1.2 showed registers that held their value in most
+cycles but were clocked in every one, and three groups of them got clock
+gates (design review, C2). Two of the groups already loaded under the same
+enable through a multiplexer, and the third, the stream input's beat
+registers, now holds its last written beat where it used to load every
+cycle, which no memory port can see. The locked testbench, sign-off's
+equivalence, gate-level and rtl checks, and the latency and four-state
+checks pass on it (runs r20, r24 and r25).
 
 The outline that joins the limits at the freeze follows from the floorplan
 database of r08, the clean build of the frozen RTL:

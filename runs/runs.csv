@@ -38,3 +38,11 @@ r18,df5675b,3,make signoff from a clean build (one ECO round of two passes),0.03
 r18-release,df5675b (r18's build),3,signoff run --release on r18's build (9 min),0.033 (sign-off),0.000 (sign-off),0.072 (sign-off),0,0,"637,199","SIGNOFF PASS at the release bars: 32 checks; 11 of 11 faults caught; release 1.2"
 r18-release-2,32aca47 configuration (r18's build),3,make release on r18's build (22 min),0.033 (sign-off),0.000 (sign-off),0.072 (sign-off),0,0,"637,199","SIGNOFF PASS at the release bars: 32 checks; 13 of 13 faults caught, the new decap and strict antenna faults included (faults check 811 s)"
 r18-density,df5675b (r18's GDS),3,the kit's density rules alone on r18's final GDS (probe),,,,,,,"Activ 37.34%, GatPoly 22.90%, Metal1 37.62% within bounds; Metal2 14.31%, Metal3 18.08%, Metal4 14.23%, Metal5 10.17% (min 35%), TopMetal1 7.68% (min 25%), TopMetal2 0%: no fill in the block (223 s)"
+c1-c13,uncommitted settings on r18's 3_place.odb,3,tree step only (do-cts),,,,,,,"tree trials: clock network 7.2 to 10.7 mW against 18.2 mW for r18's own tree in the same estimate; c12 (clock gates trimmed whole, buf_2 leaves, buf_4 tree) 7.63 mW, 175 trims, 0.183 ns (runs/r24_clock_power.rst)"
+r19,b22a490,3,make signoff --record; stopped at the tree,,,,,,,"leaf trim ran away: 1,234 buf_2 trims, latest arrival moving each pass, 0.256 ns"
+d1-d3,uncommitted settings on r19's 3_place.odb,3,tree step only (do-cts),,,,,,,"guarded trim: buf_4 166 trims 0.192 ns; buf_2 642 trims 0.335 ns; target 0.16 ns 428 trims 0.192 ns"
+r20,36890e1,3,make signoff --record (one ECO round of one pass),0.222 (sign-off),0.000 (sign-off),0.052 (sign-off),0,0,"600,722","SIGNOFF FAIL on rebuilt alone; 40.39 mW, clock network 7.88 mW; own checks failed: register skew 0.463 ns, port stub 11.1 fF"
+r21,214fb5a,3,make signoff --record; stopped in the base flow,,,,,,,"ECO hold margin 0.08 ns; stopped since its tree was r20's"
+r22,a9fb5ab,3,make signoff --record; stopped after the base flow,,,,,,,"buf_8 tree buffers: 0.204 ns at the tree, 0.315 ns routed (check-clock-skew on sign-off's base extraction)"
+r23,8ba211c (side branch),3,make signoff --record at 6 threads; stopped after the base flow,,,,,,,"clock nets routed on Metal4 and Metal5 only: 0.338 ns routed; dropped"
+r24,89032d2 (r22's base flow),3,ECO with skew trim (two passes) and the rest of make signoff with --record,0.085 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","every check but rebuilt passed (the views of release 1.2); every own check passed; 41.10 mW, clock network 8.64 mW, skew 0.265 ns; views and runs/signoff.csv committed in 2e7a395"
