@@ -23,9 +23,9 @@ sign-off. Trims, insertion and skew are those of ``4_clock_arrival.rpt`` (slow
 corner, before routing).
 
 =====  ==================================================  ======  ======  =================  ======  ======
-Trial  Settings against release 1.2's (``sg13g2_buf_16``   Trims   Split   Insertion slow     Skew    Clock
-       everywhere, a buffer every 100 um, ``sg13g2_buf_4``                 (min, mean, max)   slow    network
-       trim)                                                                                          (mW)
+Trial  Settings against release 1.2's                      Trims   Split   Insertion slow     Skew    Clock
+       (``sg13g2_buf_16`` everywhere, a buffer every                       (min, mean, max)   slow    network
+       100 um, ``sg13g2_buf_4`` trim)                                                                 (mW)
 =====  ==================================================  ======  ======  =================  ======  ======
 r18    release 1.2 (its own tree stage, same estimate)     472     2       2.015, 2.121,      0.192   18.20
                                                                            2.207
