@@ -93,8 +93,9 @@ if {$latest - $earliest > $::env(ECO_SKEW_TARGET)} {
   set floor [expr {$latest - $::env(ECO_SKEW_TARGET)}]
   dict for {net time} $leaf_arrival {
     if {$time >= $floor || $time + 0.2 > $latest || [$net getFirstOutput] eq "NULL"} continue
-    lappend skew_trims $net
+    lappend skew_trims [list [$net getName] $net]
   }
+  set skew_trims [lmap entry [lsort -index 0 $skew_trims] {lindex $entry 1}]
 }
 puts [format "ECO pass %d: register skew %.3f ns at %s, %d leaves to trim" $pass [expr {$latest - $earliest}] $corner [llength $skew_trims]]
 incr misses [llength $skew_trims]
@@ -133,12 +134,16 @@ if {$misses > 0} {
   # for it.
   # The endpoints are listed first, since an insertion invalidates the paths
   # found.
-  set pins {}
+  # They are taken in the order of their names, since an order of the timer's
+  # objects follows memory addresses, and r24 and r25 then built different
+  # databases from the same input.
+  set names {}
   foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 200 -endpoint_path_count 1] {
-    lappend pins [$end pin]
+    lappend names [get_full_name [$end pin]]
   }
   set added 0
-  foreach pin [lsort -unique $pins] {
+  foreach name [lsort -unique $names] {
+    set pin [sta::find_pin $name]
     set setup [get_property $pin slack_max]
     if {$setup eq "INF" || $setup < 1.0} continue
     set label [string map {\\ {} . _ [ _ ] _ / _ $ _} [get_full_name $pin]]
