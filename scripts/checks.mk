@@ -161,20 +161,30 @@ power-sources:
 # of which can be set on the command line (BREAKDOWN_ACTIVITY=...). Sign-off
 # models the SRAMs with its own copies of their Liberty files, so those
 # copies are read here too.
+# The breakdown reads copies under build/power/signoff, taken from sign-off's
+# folder whenever it holds them, since sign-off copies no folder of its own
+# into the copy where it plants a fault.
 POWER_SIGNOFF = build/signoff/howrah_pci
+POWER_INPUTS = build/power/signoff
+POWER_INPUT_FILES = parasitics/typ_1p20V_25C.spef activity/activity.tcl power/ports.sdc \
+  power/macro0.lib power/macro1.lib power/instances.tsv report.json
 BREAKDOWN_ODB ?= $(FINAL_ODB)
-BREAKDOWN_SPEF ?= $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef
-BREAKDOWN_ACTIVITY ?= $(POWER_SIGNOFF)/activity/activity.tcl
-BREAKDOWN_PORTS ?= $(POWER_SIGNOFF)/power/ports.sdc
+BREAKDOWN_SPEF ?= $(POWER_INPUTS)/typ_1p20V_25C.spef
+BREAKDOWN_ACTIVITY ?= $(POWER_INPUTS)/activity.tcl
+BREAKDOWN_PORTS ?= $(POWER_INPUTS)/ports.sdc
 BREAKDOWN_LIBS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(POWER_SIGNOFF)/power/macro0.lib $(POWER_SIGNOFF)/power/macro1.lib
-BREAKDOWN_REPORT ?= $(POWER_SIGNOFF)/report.json
-BREAKDOWN_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
+  $(POWER_INPUTS)/macro0.lib $(POWER_INPUTS)/macro1.lib
+BREAKDOWN_REPORT ?= $(POWER_INPUTS)/report.json
+BREAKDOWN_INSTANCES ?= $(POWER_INPUTS)/instances.tsv
 BREAKDOWN_THREADS ?= 4
 
 .PHONY: power-breakdown
 
 power-breakdown:
+	@mkdir -p $(POWER_INPUTS)
+	@for file in $(POWER_INPUT_FILES); do \
+	  if [ -f $(POWER_SIGNOFF)/$$file ]; then cp $(POWER_SIGNOFF)/$$file $(POWER_INPUTS)/; fi; \
+	done
 	@BREAKDOWN_ODB=$(BREAKDOWN_ODB) BREAKDOWN_SPEF=$(BREAKDOWN_SPEF) BREAKDOWN_ACTIVITY=$(BREAKDOWN_ACTIVITY) \
 	  BREAKDOWN_PORTS=$(BREAKDOWN_PORTS) BREAKDOWN_LIBS="$(BREAKDOWN_LIBS)" BREAKDOWN_REPORT=$(BREAKDOWN_REPORT) \
 	  BREAKDOWN_INSTANCES=$(BREAKDOWN_INSTANCES) BREAKDOWN_OUT=$(POWER_DIR)/breakdown.txt \

@@ -243,12 +243,12 @@ says = "FAIL  gate polygon:"
 needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb", "build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.gds"]
 release = true
 
-# The activity of the clock gates is removed from the copy of sign-off's
-# workload activity that the power breakdown reads.
+# The activity of the clock gates is removed from the power breakdown's copy
+# of sign-off's workload activity.
 [[fault]]
 name = "truncated_activity"
-build = "mkdir -p build/power && ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb ACTIVITY=build/signoff/howrah_pci/activity/activity.tcl OUT=build/power/activity_without_gates.tcl openroad -no_init -exit tests/faults/truncated_activity.tcl && mv build/power/activity_without_gates.tcl build/signoff/howrah_pci/activity/activity.tcl"
+build = "ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb ACTIVITY=build/power/signoff/activity.tcl OUT=build/power/activity_without_gates.tcl openroad -no_init -exit tests/faults/truncated_activity.tcl && mv build/power/activity_without_gates.tcl build/power/signoff/activity.tcl"
 command = "make power-breakdown"
 says = "pins have no activity from"
-needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb", "build/signoff/howrah_pci/activity/activity.tcl", "build/signoff/howrah_pci/parasitics/typ_1p20V_25C.spef", "build/signoff/howrah_pci/power/instances.tsv", "build/signoff/howrah_pci/report.json"]
+needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb", "build/power/signoff/activity.tcl", "build/power/signoff/typ_1p20V_25C.spef", "build/power/signoff/instances.tsv", "build/power/signoff/report.json"]
 release = true
