@@ -221,9 +221,12 @@ among the report's inputs) and every instance equals sign-off's per-instance
 table. On a missing report, a report without its power section, a missing
 Liberty model and the slow extraction in place of the typical one it failed,
 each tried once on r18's build. Its planted fault
-(``tests/faults/truncated_activity.tcl``, release only) removes the 116
-activity lines of the clock gates from the copy's activity, and the breakdown
-then stops with ``power_breakdown: 116 pins have no activity from ...``.
+(``tests/faults/truncated_activity.tcl``, release only) removes the activity
+lines of the clock gates from the breakdown's copy of sign-off's activity
+(``build/power/signoff``, which ``make power-breakdown`` refreshes from
+sign-off's folder when that holds the files), and the breakdown then stops
+with ``power_breakdown: 128 pins have no activity from ...`` on r27's build
+(116 on r18's).
 
 RTL freeze
 ----------

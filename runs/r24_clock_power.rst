@@ -169,3 +169,27 @@ Static IR, VDD (mV)                 2.07          2.22          2.23
 The stronger tree costs 0.76 mW against r20 and holds the skew. Not checked
 here: whether the tree builder could reach 0.3 ns routed without the ECO's
 trim at some other cluster size, since each such trial needs a routed block.
+
+Runs r25 to r27
+---------------
+
+Run r25, ``make signoff NUM_CORES=8`` in a fresh clone of 2e7a395 (the commit
+with r24's views), built a base byte-equal to r22's and r24's, and its ECO
+reported the same figures as r24's, pass for pass. Its final database still
+differed, and sign-off's rebuilt check failed on the Liberty models::
+
+  FAIL  rebuilt      1 of 3 items passed, 0 s
+          fail views/howrah_pci_slow.lib: 5 entries differ from build/views/howrah_pci_slow.lib: howrah_pci/s_axis_tuser/timing/rise_constraint/values (1.00369 against 1.01694), howrah_pci/bus/scan_in[2]/timing/rise_constraint/values (0.22491 against 0.21833), ...
+
+Sign-off's extraction of the base differed only in its date line, so the
+ECO itself had taken a different path. Its first pass put 18 hold delay cells
+at single pins (none on r16 to r18), in the order of ``lsort`` on the
+timer's pin objects, whose names are memory addresses. The order of insertion
+then moved the legalisation and the routes of the changed nets. Commit ef568ff
+takes the pins, and the skew trims, in the order of their names. r25 was
+stopped once the rebuilt check had failed; the checks that it had run by then
+all passed.
+
+Run r26 repeated the ECO and the views of ef568ff on r25's base, and run r27
+is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone of
+ef568ff.

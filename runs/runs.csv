@@ -46,3 +46,8 @@ r21,214fb5a,3,make signoff --record; stopped in the base flow,,,,,,,"ECO hold ma
 r22,a9fb5ab,3,make signoff --record; stopped after the base flow,,,,,,,"buf_8 tree buffers: 0.204 ns at the tree, 0.315 ns routed (check-clock-skew on sign-off's base extraction)"
 r23,8ba211c (side branch),3,make signoff --record at 6 threads; stopped after the base flow,,,,,,,"clock nets routed on Metal4 and Metal5 only: 0.338 ns routed; dropped"
 r24,89032d2 (r22's base flow),3,ECO with skew trim (two passes) and the rest of make signoff with --record,0.085 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","every check but rebuilt passed (the views of release 1.2); every own check passed; 41.10 mW, clock network 8.64 mW, skew 0.265 ns; views and runs/signoff.csv committed in 2e7a395"
+r25,2e7a395,3,make signoff from a clean build; stopped after the rebuilt check failed,,,,,,,"base byte-equal to r22's and r24's, ECO figures equal to r24's, but its final database differed: Liberty models missed r24's by up to 13 ps (s_axis_tuser, scan_in[2]); the ECO took its 18 single-pin hold cells in an order of memory addresses"
+r26,ef568ff (r25's base),3,ECO and views,0.084 (ECO report),,0.079 (ECO report),0,,,"ECO cells taken in the order of their names; final database byte-equal to r27's"
+r27,ef568ff,3,make signoff from a clean build with --record (one ECO round of two passes),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS: 31 checks, rebuilt within tolerance of r24's views; all own checks pass; 41.10 mW, clock network 8.64 mW, skew 0.265 ns; release 1.3"
+r27-release,ef568ff (r27's build),3,make release on r27's build (about 20 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF FAIL on faults alone (13 of 14): the power breakdown's fault found no sign-off folder in sign-off's copy of the project; every other check passed, record within 2%"
+r27-release-2,29f5b9f (r27's build),3,make release on r27's build (23 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS at the release bars: 32 checks; 14 of 14 faults caught (faults check 842 s); record within 2% of runs/signoff.csv; release 1.3"

@@ -9,114 +9,129 @@ its AHB-Lite register bus.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final database of run r17, equal to r18's (`make picture`, reduced to
-64 colours): the sample banks and delay RAMs in the north and south rows, the
+The picture shows the final database of run r24 (`make picture`, reduced to 64
+colours): the sample banks and delay RAMs in the north and south rows, the
 accumulator pair at the east end, and the lanes in between, with the signal
 routing on Metal2 to Metal5.
 
 ## Status
 
-**Release 1.2 is cut from commit df5675b.** Run r18, a clean
-`make signoff NUM_CORES=8` of that commit in a fresh clone with an empty build
-folder (62 minutes), ends in **SIGNOFF PASS** with 32 checks passing (frozen
-and levels not applicable), and every own check passes, the new port boundary
-check and the strict antenna check included. Run r18-release, `make release`
-(`signoff run --release`) on r18's build (9 minutes), applies the release
-bars and also ends in **SIGNOFF PASS**: nothing is open, and all 11 faults are
-caught, the four release-only ones included. Run r17, the same build from
-commit c0452a7, also ended in SIGNOFF PASS, but its release run counted the new
-moved-buffer fault as missed: the fault's command runs under `bash -e` and
-stopped at the extraction's own failure on the open net before the port check
-ran. Commit df5675b changes only that command. Only SIGNOFF PASS from the
-machine's `signoff` command counts as signed off; the project needs that
-command and does not reproduce its checks. signoff/pending holds one project
-row, `lock_cells`: the locked limits plan 62,000 cells, twice the
+**Release 1.3 is cut from commit 29f5b9f.** Run r27, a clean `make signoff NUM_CORES=8` of
+commit ef568ff in a fresh clone with an empty build folder (about 55 minutes),
+ends in **SIGNOFF PASS** with 31 checks passing (frozen, levels and record
+not applicable), rebuilt included, and every own check passes. It ran with
+`--record`, so its own record check wrote figures instead of comparing them.
+Commit 29f5b9f differs from ef568ff only in where the power breakdown
+reads its copies of sign-off's inputs, which its planted fault needs: the
+first release run on r27's build (r27-release) failed on that fault alone,
+whose clean command found no sign-off folder in sign-off's copy of the
+project. Run r27-release-2, `make release` (`signoff run --release`) on r27's
+build with the configuration of 29f5b9f, applies the release bars and compares
+r27's figures with runs/signoff.csv: **SIGNOFF PASS**: nothing is open, and all 14 faults are caught,
+the release-only ones included (23 minutes). Only SIGNOFF PASS
+from the machine's `signoff` command counts as signed off; the project needs
+that command and does not reproduce its checks. signoff/pending holds one
+project row, `lock_cells`: the locked limits plan 62,000 cells, twice the
 requirements' "about 31,000", so the size check allows 93,000 (the design has
-33,261). That is a misstatement of the limits, not a miss of the design; the
+32,768). That is a misstatement of the limits, not a miss of the design; the
 locked file is left as it is, and sign-off leaves project rows to the project.
+The testbench and its cases are locked too, and pass unchanged.
 
-Release 1.2 changes the block's boundary and its supply, not its logic:
+Release 1.3 recovers clock power. The block draws 41.10 mW on the workload
+(52.60 mW in release 1.2), and its clock network 8.64 mW (18.68 mW), against
+targets of 44.0 and 10.0 mW:
 
-- Every port that reaches a cell has a fixed buffer of its own beside its pin
-  (`flow/port_buffers.tcl`, before global placement), and each clock port's
-  first tree buffer sits at its pin. In the slow Liberty model every data,
-  reset and control input now loads at most 14.1 fF (243 fF in release 1.1),
-  `clk_core` 20.8 fF (171 fF), and no output carries more than 4.7 fF of the
-  block's own wire (163 fF). `make check-port-boundary` holds each port to
-  40 um from pin to buffer, 10 fF of stub and 20 fF of input load.
-- The free sites of every row hold decap, 49,383 cells and 1.62 nF, placed
-  before detailed routing (`flow/decap.tcl`), and the block routes clean and
-  passes DRC with it. The specification (Power grid, Decoupling) derives the
-  need and says what the decap covers.
+- `make power-breakdown` splits sign-off's power of the final database into
+  the clock network by class, the tree's cells by type and level, the clock
+  nets' switching, the registers gated and ungated by unit with the enables
+  they load under, and the rest, and fails unless every group matches
+  sign-off's own figures. It runs in `make signoff`. Its output for release
+  1.2 (runs/power_breakdown_r18.txt) put 13.87 mW in 913 `sg13g2_buf_16`
+  tree buffers and 2.79 mW in 472 trim buffers.
+- The register tree is sized from its loads (the specification, Clock trees,
+  derives it): `sg13g2_buf_2` at the leaves, `sg13g2_buf_8` in the tree and
+  at the roots, `sg13g2_buf_4` for the trim. The tree step delays whole clock
+  gates whose registers all arrive early, and the ECO trims the routed tree's
+  leaves on the extracted wires, since the routed spread grew past 0.3 ns.
+- Three clock gates for registers that held their value in most cycles: the
+  accumulators' old values, the output stage's pass settings and the stream
+  input's beat registers (1.95 mW for those units' registers before, 0.96 mW
+  after).
 
-Since the release, main (commit 32aca47 and after) adds planted faults for the
-two own checks that had none, the decap report and the strict antenna check,
-and changes no design, flow or constraint file. Run r18-release-2, `make
-release` with that configuration on r18's build (22 minutes), ended in
-**SIGNOFF PASS** with 13 of 13 faults caught. A probe ran the kit's density
-rules alone on r18's GDS (runs/r18_density_probe.rst).
-
-Every figure below is from r16, the build that wrote the committed views and
-runs/signoff.csv, and was reproduced by r17 and r18 (whose final databases
-equal r16's byte for byte) and by r18-release; the own checks ran inside r16,
-r17 and r18. runs/signoff_excerpt.txt is r18-release's output, and
-runs/release_1_2.rst the release record with the before-and-after table.
+Every figure below is from r24, the build that wrote the committed views and
+runs/signoff.csv, and was reproduced by r27, the release build, to within its last digit
+but for setup (+0.084 ns) and hold (+0.079 ns). The ECO of r24 and r25 took its
+hold cells in an order of memory addresses, so r25 missed r24's Liberty models
+by 13 ps; commit ef568ff orders them by name, and r26 and r27 then built
+byte-equal final databases. The own checks ran inside r24 and r27.
+runs/signoff_excerpt.txt is r27-release-2's output, runs/release_1_3.rst the
+release record with the before-and-after table, runs/r24_clock_power.rst the
+trials and failed runs that led to it, and runs/power_breakdown_r24.txt the
+breakdown after.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r16, c0452a7; r18, df5675b |
-| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 33,261 logic cells at 3 lanes | r16, c0452a7; r18, df5675b |
-| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r16, c0452a7; r18, df5675b |
-| Setup, extracted, every mode and corner | met | +0.033 ns (slow, func) | r16, c0452a7; r18, df5675b |
-| Hold, extracted, every mode and corner | met | +0.072 ns (fast) | r16, c0452a7; r18, df5675b |
-| Slew, capacitance, fanout | Liberty limits | pass; SRAM read data at most 9.6 fF slow, slowest SRAM input 0.559 ns (limit 0.595), fanout at most 8 | r16, c0452a7; r18, df5675b |
-| Port loads (slow Liberty model) | data, reset and control inputs at most 20 fF | at most 14.1 fF; outputs at most 4.7 fF | r16, c0452a7; r18, df5675b |
-| Port buffers (own check) | within 40 um of the pin, stub at most 10 fF | 29.4 um, 9.4 fF | r16, c0452a7; r18, df5675b |
-| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r16, r17 and r18, main rules in r18-release) | r16, r18 and r18-release |
-| Strict antenna check (own) | ratio at most 220 | no gate flagged | r16, c0452a7; r18, df5675b |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | r16, c0452a7; r18, df5675b |
-| Power on the workload | figure | 52.60 mW (typical corner) | r16, c0452a7; r18, df5675b |
-| Static IR drop | within 3% | 0.172% (2.07 mV) | r16, c0452a7; r18, df5675b |
-| Decap | derived in the specification | 49,383 cells, 1.62 nF (typical) | r16, c0452a7; r18, df5675b |
-| Coverage | 90% of lines and branches | 100% and 99.55% | r16, c0452a7; r18, df5675b |
-| Mutants | 85% and 70% | 93.3% and 80% | r16, c0452a7; r18, df5675b |
-| Register skew | within 300 ps | 0.272 ns slow | r16, c0452a7; r18, df5675b |
-| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, floorplan, constraints, strict antenna) | pass | all pass | r16, c0452a7; r18, df5675b |
+| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r24, 89032d2; r27, ef568ff |
+| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 32,768 logic cells at 3 lanes | r24; r27 |
+| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r24; r27 |
+| Setup, extracted, every mode and corner | met, not below release 1.2's +0.033 ns | +0.085 ns (slow, func) | r24; r27 |
+| Hold, extracted, every mode and corner | met, not below release 1.2's +0.072 ns | +0.079 ns (fast) | r24; r27 |
+| Slew, capacitance, fanout | Liberty limits | pass; fanout at most 8 on every clock net | r24; r27 |
+| Clock-pin slew at typical | at most 150 ps | 139.9 ps | r24; r27 |
+| Port loads (slow Liberty model) | data, reset and control inputs at most 20 fF | at most 14.3 fF; `clk_core` 20.5 fF | r24; r27 |
+| Port buffers (own check) | within 40 um of the pin, stub at most 10 fF | 28.6 um, 9.6 fF | r24; r27 |
+| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r24 and r27) | r24; r27 |
+| Strict antenna check (own) | ratio at most 220 | no gate flagged | r24; r27 |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | r24; r27 |
+| Power on the workload | at most 44.0 mW | 41.10 mW (typical corner) | r24; r27 |
+| Clock network power | at most 10.0 mW | 8.64 mW | r24 (`make power-breakdown`); r27 |
+| Static IR drop | within 3% | 0.186% (2.23 mV) | r24; r27 |
+| Decap | derived in the specification | 52,265 cells, 1.71 nF (typical) | r24; r27 |
+| Coverage | 90% of lines and branches | 100% and 99.54% | r24; r27 |
+| Mutants | 85% and 70% | 93.3% and 80% | r24; r27 |
+| Register skew | within 300 ps at every corner | 0.265 ns slow, 0.169 typical, 0.137 fast | r24; r27 |
+| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, floorplan, constraints, strict antenna, decap report, power breakdown) | pass | all pass | r24; r27 |
 
 The flow estimates and extracts at sign-off's RC, and its final slack equals
-sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep every
-untouched wire, and puts the decap back before it routes; on r16 pass 1 took
-setup from -0.201 to +0.033 ns with 26 cells and pass 2 changed nothing
-(runs/r16_port_buffers_decap.rst).
+sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep
+every untouched wire; on r24 pass 1 trimmed 44 leaves for skew and took setup
+from -0.594 to +0.085 ns with 79 cells, and pass 2 changed nothing.
 
-CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on df5675b, the
-release commit, in 4 minutes 7 seconds, and on 6d29f5f in 3 minutes 44 seconds.
-The goals are left to the whole sign-off run, since the outline goal needs the
-routed layout.
+CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on a9fb5ab
+(4 minutes 25 seconds), after the gated RTL, and on 0b0da98 (3 minutes
+42 seconds), whose CI inputs equal the release commit's, since CI does not run
+the ECO that ef568ff changed.
 
 ### Open, not checked, or left to the chip
 
+- No clean `make signoff` of the release commit 29f5b9f itself has run:
+  r27 built ef568ff, and 29f5b9f changes only the power breakdown's input
+  copies and its planted fault, which r27-release-2 ran on r27's build. The
+  run was cut short by the session's time.
 - Crossing mutant 108 (the control holding register loaded while waiting)
   survives sign-off's mutant check, whose bench cannot reach inside the design;
   `make check-cdc-hold` and its fault catch it (doc/verification.rst).
-- The decap holds a quarter of what a cycle's switched charge would need to
-  stay within a 48 mV droop on the decap alone (6.6 nF, a need larger than the
-  die); the rest is left to the chip's decoupling, and the split of the supply
-  window behind the 48 mV is the project's assumption. Dynamic IR drop was not
-  analysed, since no tool on this machine models it.
-- The clock port's buffer added 49 ps of register skew at the slow corner
-  (0.272 ns, against 0.3 ns allowed).
+- The decap holds a third of what a cycle's switched charge would need to
+  stay within a 48 mV droop on the decap alone (5.1 nF); the rest is left to
+  the chip's decoupling, and the split of the supply window behind the 48 mV
+  is the project's assumption. Dynamic IR drop was not analysed, since no tool
+  on this machine models it.
+- The routed register tree spreads more than the tree step's estimate (0.204
+  ns before routing, 0.315 ns routed on r22), so the skew is held by the ECO's
+  trim (0.265 ns against 0.3 ns). Its clock-pin slew at typical, 139.9 ps,
+  leaves little of sign-off's 150 ps.
 - Metal density is not signed off: the block carries no metal fill, and fill
   is left to the chip (doc/integration.rst, Layers). A probe with the kit's
-  density rules on r18's GDS found Activ, GatPoly and Metal1 within their
-  bounds, and Metal2 to Metal5 (10.2 to 18.1%, against 35%) and TopMetal1
-  (7.7%, against 25%) below their minima (runs/r18_density_probe.rst).
+  density rules on r18's GDS found Metal2 to Metal5 and TopMetal1 below their
+  minima (runs/r18_density_probe.rst); it was not repeated on release 1.3.
 - The release run leaves out the kit's extra DRC rules, as sign-off does at a
-  release over 10,000 cells; they ran and passed in r16, r17 and r18.
+  release over 10,000 cells; they ran and passed in r24 and r27.
 - Power is from a zero-delay simulation, so glitch power is left out.
 - No scan capture mode is constrained; mode shift signs off shifting only.
 - The decap capacitance script (`make decap-capacitance`) has no planted
   fault; each of its failure paths was tried once by hand.
+- The sum tree's 557 registers stay ungated: they toggle 0.30 times a cycle,
+  and their stage valid is high in 74% of cycles, so a gate would save little.
 
 ## Hand-off views
 
@@ -127,28 +142,30 @@ slow and fast corner (each in a session of its own corner), SDC of each mode
 with the arrivals resolved, the stage-balance and fanout reports, and a clock
 insertion report of each corner. `make signoff` runs it ahead of the sign-off
 run. The LEF, both Liberty models and the three reports are committed under
-views/ (written by r16 and rebuilt equal by r17 and r18), and sign-off's
-rebuilt check compares the LEF and Liberty with those it rebuilds (passed on
-r17, r18 and r18-release). GDS, netlist and SPEF are not committed: they come from `make
+views/ (written by r24; r27 rebuilt them within sign-off's tolerance of 1% or 0.5 ps, and r26 and r27 rebuilt them equal to each other byte for byte), and sign-off's rebuilt check
+compares the LEF and Liberty with those it rebuilds. The clock insertion and
+the Liberty models changed with the new register tree (doc/integration.rst,
+Clocks). GDS, netlist and SPEF are not committed: they come from `make
 signoff`. doc/integration.rst says how the chip top uses them.
 
 ## Releases
 
-| | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Commit | df5675b | 3000844 | 3644c4b |
-| Build | run r18: `make signoff NUM_CORES=8` in a fresh clone, empty build folder, no `--record` | run r15, the same | run r11, the same |
-| Release bars | run r18-release: `make release` on r18's build | run r15-release, the same | run r11-release, the same |
-| Verdict | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
-| Hand-off views | those of r16, committed in views/, rebuilt equal by r17 and r18 | those of r15 | those of r11 |
-| Record | runs/release_1_2.rst | runs/release_1_1.rst | runs/release_1_0.rst |
-| Open | the `lock_cells` row on the limits; the items listed under Status above | port loads up to 243 fF and no decap, besides the items above | as 1.1, and the antenna input found after it |
+| | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Commit | 29f5b9f | df5675b | 3000844 | 3644c4b |
+| Build | run r27: `make signoff NUM_CORES=8` of ef568ff in a fresh clone, empty build folder, with `--record` | run r18, the same | run r15, the same | run r11, the same |
+| Release bars | run r27-release-2: `make release` on r27's build, with the configuration of 29f5b9f | run r18-release, the same | run r15-release, the same | run r11-release, the same |
+| Verdict | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
+| Hand-off views | those of r24, committed in views/, rebuilt within tolerance by r27 | those of r16 | those of r15 | those of r11 |
+| Record | runs/release_1_3.rst | runs/release_1_2.rst | runs/release_1_1.rst | runs/release_1_0.rst |
+| Open | the `lock_cells` row on the limits; the items listed under Status above | as 1.3, with the release 1.2 tree (clock network 18.68 mW) | port loads up to 243 fF and no decap, besides the items above | as 1.1, and the antenna input found after it |
 
-Commits after df5675b change only documents and run records. To build a
-release again, check out its commit in a clean clone with an empty `build/`
-and run `make signoff` and then `make release`: for release 1.1,
-`git checkout 3000844`. Each release's scripts and views are those of its own
-commit, so an older release rebuilds its own views equal.
+To build a release again, check out its commit in a clean clone with an
+empty `build/` and run `make signoff NUM_CORES=8` and then `make release`: for
+release 1.2, `git checkout df5675b`, and for release 1.1, `git checkout
+3000844`. Each release's scripts and views are those of its own commit, so an
+older release rebuilds its own views equal, and its runs/signoff.csv holds
+its own figures.
 
 ## Running it
 
@@ -163,6 +180,8 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow` | synthesis to the final GDS, with the ECO round (sign-off's parasitics first, then repair passes) |
 | `make picture` | the layout picture above, from the final database |
 | `make power-sources` | the IR feed points in signoff/howrah_pci.toml, from the floorplan's straps |
+| `make power-breakdown` | sign-off's power of the final database by group, clock network by class, registers gated and ungated by unit (`build/power/breakdown.txt`); it fails unless the groups add up to sign-off's figures |
+| `python3 scripts/port_loads.py views/howrah_pci_slow.lib views/howrah_pci_fast.lib` | the port loads and drive that the integration notes quote, from the Liberty models |
 | `make signoff` | a clean rebuild, the hand-off views, the whole sign-off run and the project's own checks (about an hour on 8 cores) |
 | `make release` | the release bars (`signoff run --release`) on the build that `make signoff` left |
 | `make check-own` | stage balance, fanout, latency, scan shift, four-state, clock skew, crossing holding register and port boundary checks |

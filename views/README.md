@@ -1,11 +1,14 @@
 # Committed hand-off views
 
 These files are generated; none is edited by hand. They were made by run
-r16, the first build with a fixed buffer beside every port pin and decap in
-the free sites of every row (runs/r16_port_buffers_decap.rst), and runs r17
-and r18 rebuilt them equal. A release built from this commit or a later one
-must rebuild them equal (sign-off's rebuilt check); see runs/release_1_2.rst. `make views` writes the same files, with the GDS,
-netlist, SPEF and SDC that are not committed, under build/views/.
+r24, the first build with the register tree sized to its loads and the ECO's
+skew trim (runs/r24_clock_power.rst). Run r27, the clean build of release
+1.3, rebuilt them within sign-off's tolerance (Liberty figures within 1% or
+0.5 ps), since its ECO takes its cells in the order of their names. A release
+built from this commit or a later one must rebuild them within that tolerance
+(sign-off's rebuilt check); see runs/release_1_3.rst. `make views` writes the
+same files, with the GDS, netlist, SPEF and SDC that are not committed, under
+build/views/.
 
 | File | Generator |
 |---|---|
