@@ -155,6 +155,9 @@ check-antenna-strict  the kit's antenna deck, made stricter at    the 384 SRAM i
                       joins it by that layer; ratio at most 220
 decap-report          decap cells counted in the final database   every decap cell removed from
                       with their capacitance; fails without any   the final database
+decap-capacitance     each decap cell's capacitance measured in   sg13g2_decap_8's transistors
+                      ngspice at three corners; fails on a        removed from a copy of the
+                      missing tool, file or result                kit's cell netlist
 power-breakdown       sign-off's power split by group; every      the clock gates' activity
                       group equal to sign-off's figure            removed from the copy's
                                                                   workload activity
@@ -192,8 +195,14 @@ database (``tests/faults/stripped_decap.tcl``). Applied to a copy of r18's
 final database, it removed 49,383 cells and the report stopped with
 ``decap_report: no sg13g2_decap_* cells``. The capacitance script fails on a
 missing ngspice, a missing model file, a model library without the cells'
-devices, or a result it cannot read, each tried once; it has no planted fault
-in the sign-off configuration.
+devices, or a result it cannot read, each tried once by hand. Its planted
+fault (``tests/faults/open_decap_cell.sh``, in every sign-off run) writes a
+copy of the kit's cell netlist under build/ in which ``sg13g2_decap_8`` keeps
+its ports but has lost its two transistors, and the script reads that copy
+through ``CELL_NETLIST``. Run on its own in a clone of the project with
+``signoff run --only faults``, the fault was caught: the clean copy measured
+every cell, and the altered one stopped with ``no capacitance for
+sg13g2_decap_8 at the typical corner`` (it read ``-0``).
 
 The strict antenna check runs only in ``make signoff`` (about seven minutes on
 three threads). Its edits to the kit's deck are those given in the sign-off

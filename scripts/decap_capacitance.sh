@@ -16,7 +16,7 @@ kit=$PDK_ROOT/ihp-sg13g2
 model_lib=${MODEL_LIB:-$kit/libs.tech/ngspice/models/cornerMOSlv.lib}
 spiceinit=$kit/libs.tech/ngspice/.spiceinit
 psp_osdi=$kit/libs.tech/ngspice/osdi/psp103.osdi
-cell_netlist=$kit/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice
+cell_netlist=${CELL_NETLIST:-$kit/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice}
 cell_lef=$kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 cells="sg13g2_decap_4 sg13g2_decap_8"
 
@@ -24,6 +24,9 @@ cells="sg13g2_decap_4 sg13g2_decap_8"
 for file in "$model_lib" "$spiceinit" "$psp_osdi" "$cell_netlist" "$cell_lef"; do
   [ -r "$file" ] || fail "kit file $file is missing"
 done
+# The decks run in their own folder, so a netlist given by a relative path
+# is made absolute.
+cell_netlist=$(readlink -f "$cell_netlist")
 for cell in $cells; do
   grep -q "^\.subckt $cell VDD VSS\$" "$cell_netlist" || fail "$cell_netlist has no subcircuit $cell VDD VSS"
 done

@@ -233,6 +233,16 @@ command = "make decap-report"
 says = "decap_report: no sg13g2_decap_* cells"
 needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb"]
 
+# The decap capacitance script measures a copy of the kit's cell netlist in
+# which sg13g2_decap_8 has lost its transistors; the copy stays under build/.
+# The command reads that copy where the fault wrote it, and the kit's netlist
+# in the clean copy of the project.
+[[fault]]
+name = "open_decap_cell"
+build = "bash tests/faults/open_decap_cell.sh build/decap_fault/sg13g2_stdcell.spice"
+command = "if [ -f build/decap_fault/sg13g2_stdcell.spice ]; then export CELL_NETLIST=build/decap_fault/sg13g2_stdcell.spice; fi; make decap-capacitance DECAP_DIR=build/decap_fault/measured"
+says = "no capacitance for sg13g2_decap_8"
+
 # The diodes in front of the SRAM inputs are deleted from the final GDS, which
 # the strict antenna check reads (about seven minutes on three threads).
 [[fault]]

@@ -128,8 +128,10 @@ the ECO that ef568ff changed.
   release over 10,000 cells; they ran and passed in r24 and r27.
 - Power is from a zero-delay simulation, so glitch power is left out.
 - No scan capture mode is constrained; mode shift signs off shifting only.
-- The decap capacitance script (`make decap-capacitance`) has no planted
-  fault; each of its failure paths was tried once by hand.
+- Release 1.3 (29f5b9f) has no planted fault for the decap capacitance
+  script (`make decap-capacitance`); main has one since the commit after
+  1765229 (`open_decap_cell`, doc/verification.rst), caught when run on its
+  own, and no release run has planted it yet.
 - The sum tree's 557 registers stay ungated: they toggle 0.30 times a cycle,
   and their stage valid is high in 74% of cycles, so a gate would save little.
 
