@@ -122,16 +122,17 @@ the ECO that ef568ff changed.
   leaves little of sign-off's 150 ps.
 - Metal density is not signed off: the block carries no metal fill, and fill
   is left to the chip (doc/integration.rst, Layers). A probe with the kit's
-  density rules on r18's GDS found Metal2 to Metal5 and TopMetal1 below their
-  minima (runs/r18_density_probe.rst); it was not repeated on release 1.3.
+  density rules on r27's GDS (release 1.3) found Metal2 to Metal5 and
+  TopMetal1 below their minima, within 0.3 points of release 1.2's
+  (runs/r27_density_probe.rst).
 - The release run leaves out the kit's extra DRC rules, as sign-off does at a
   release over 10,000 cells; they ran and passed in r24 and r27.
 - Power is from a zero-delay simulation, so glitch power is left out.
 - No scan capture mode is constrained; mode shift signs off shifting only.
 - Release 1.3 (29f5b9f) has no planted fault for the decap capacitance
-  script (`make decap-capacitance`); main has one since the commit after
-  1765229 (`open_decap_cell`, doc/verification.rst), caught when run on its
-  own, and no release run has planted it yet.
+  script (`make decap-capacitance`); main has one since 0dfc796
+  (`open_decap_cell`, doc/verification.rst), caught when run on its own, and
+  no whole sign-off run has planted it yet.
 - The sum tree's 557 registers stay ungated: they toggle 0.30 times a cycle,
   and their stage valid is high in 74% of cycles, so a gate would save little.
 
