@@ -1,8 +1,9 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit ef568ff, built by run r25 and judged at the release
-bars by run r25-release, both from ``signoff`` version 1.6d. It recovers clock
+Release 1.3 is commit 29f5b9f, built by run r28 (a clean ``make signoff`` of
+that commit) and judged at the release bars by run r28-release, both from
+``signoff`` version 1.6d. It recovers clock
 power. The register tree is built from buffers sized to their loads instead of
 ``sg13g2_buf_16`` at every level, the ECO trims the routed tree's skew, and
 three groups of registers that held their value in most cycles got clock gates
@@ -55,6 +56,8 @@ r27-release     ef568ff, r27's build         ``make release``: SIGNOFF FAIL on f
                                              typical SPEF
 r27-release-2   29f5b9f, r27's build         ``make release`` with the breakdown reading copies
                                              under build/power/signoff
+r28             29f5b9f, fresh clone         ``make signoff NUM_CORES=8``, without ``--record``
+r28-release     29f5b9f, r28's build         ``make release``
 ==============  ===========================  ==================================================
 
 Run r27 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh clone
@@ -72,15 +75,33 @@ Run r27-release-2 is ``make release`` on r27's build with the configuration
 of 29f5b9f (23 minutes): SIGNOFF PASS at the release bars, nothing open,
 14 of 14 faults caught, the new power breakdown fault
 (``truncated_activity``) among them, the record check within 2% of
-runs/signoff.csv. runs/signoff_excerpt.txt is its output.
+runs/signoff.csv.
+
+Since r27 built ef568ff and carried ``--record``, the release commit itself
+was built again. Run r28 is ``make signoff NUM_CORES=8`` in a fresh clone of
+29f5b9f, its ``build`` a link to a new, empty folder under /var/cache (68
+minutes). It ended in SIGNOFF PASS with 32 checks passing (frozen and levels
+not applicable): rebuilt (LEF equal to views/, Liberty models with 0 entries
+outside tolerance), record (18 figures within their bounds of
+runs/signoff.csv), DRC with the kit's extra rules (862 rules, 779 s) and the
+eight faults planted in every run. Every own check passed, the power breakdown
+included (41.1016 mW, equal to sign-off's, and its output equal to
+runs/power_breakdown_r27.txt but for the input paths in its header). Its final
+database equals r27's byte for byte; its Liberty models and stage report equal
+r27's, and its sign-off figures equal r27's to the last digit.
+
+Run r28-release is ``make release`` on r28's build (20 minutes): SIGNOFF PASS
+at the release bars, nothing open, 14 of 14 faults caught (the faults check
+took 765 s), record within its bounds. runs/signoff_excerpt.txt is its output.
 
 Before and after
 ----------------
 
 Release 1.2 is run r16 (whose database r17 and r18 rebuilt byte for byte),
 with its breakdown from r18. Release 1.3 is run r24 (breakdown
-runs/power_breakdown_r24.txt; r27's is runs/power_breakdown_r27.txt), which r25 rebuilt
-within sign-off's tolerance (setup +0.084 ns and hold +0.079 ns on r27). Power is sign-off's, at the typical corner on the workload.
+runs/power_breakdown_r24.txt; r27's is runs/power_breakdown_r27.txt), which
+r27 and r28 rebuilt within sign-off's tolerance (setup +0.084 ns and hold
++0.079 ns on both). Power is sign-off's, at the typical corner on the workload.
 
 ====================================================  ==================  ==================
 Figure                                                Release 1.2         Release 1.3

@@ -51,3 +51,7 @@ r26,ef568ff (r25's base),3,ECO and views,0.084 (ECO report),,0.079 (ECO report),
 r27,ef568ff,3,make signoff from a clean build with --record (one ECO round of two passes),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS: 31 checks, rebuilt within tolerance of r24's views; all own checks pass; 41.10 mW, clock network 8.64 mW, skew 0.265 ns; release 1.3"
 r27-release,ef568ff (r27's build),3,make release on r27's build (about 20 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF FAIL on faults alone (13 of 14): the power breakdown's fault found no sign-off folder in sign-off's copy of the project; every other check passed, record within 2%"
 r27-release-2,29f5b9f (r27's build),3,make release on r27's build (23 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS at the release bars: 32 checks; 14 of 14 faults caught (faults check 842 s); record within 2% of runs/signoff.csv; release 1.3"
+r27-density,ef568ff (r27's GDS),3,the kit's density rules alone on the final GDS (probe; 171 s),,,,,,"601,924","deck status 1: Metal2 to Metal5 14.21 to 18.04% and TopMetal1 7.68% below their minima, within 0.3 points of r18's; runs/r27_density_probe.rst"
+r28,29f5b9f,3,make signoff from a clean build without --record (68 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS: 32 checks, rebuilt and record included; all own checks pass; final database byte-equal to r27's; release 1.3"
+r28-release,29f5b9f (r28's build),3,make release on r28's build (20 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS at the release bars: 32 checks; 14 of 14 faults caught (faults check 765 s); release 1.3"
+r28-release-main,fc56552 (a copy of r28's build),3,signoff run --release -j 7 with main's configuration (20 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS: 15 of 15 faults, the decap capacitance fault open_decap_cell included"

@@ -16,19 +16,16 @@ routing on Metal2 to Metal5.
 
 ## Status
 
-**Release 1.3 is cut from commit 29f5b9f.** Run r27, a clean `make signoff NUM_CORES=8` of
-commit ef568ff in a fresh clone with an empty build folder (about 55 minutes),
-ends in **SIGNOFF PASS** with 31 checks passing (frozen, levels and record
-not applicable), rebuilt included, and every own check passes. It ran with
-`--record`, so its own record check wrote figures instead of comparing them.
-Commit 29f5b9f differs from ef568ff only in where the power breakdown
-reads its copies of sign-off's inputs, which its planted fault needs: the
-first release run on r27's build (r27-release) failed on that fault alone,
-whose clean command found no sign-off folder in sign-off's copy of the
-project. Run r27-release-2, `make release` (`signoff run --release`) on r27's
-build with the configuration of 29f5b9f, applies the release bars and compares
-r27's figures with runs/signoff.csv: **SIGNOFF PASS**: nothing is open, and all 14 faults are caught,
-the release-only ones included (23 minutes). Only SIGNOFF PASS
+**Release 1.3 is cut from commit 29f5b9f.** Run r28, a clean `make signoff
+NUM_CORES=8` of 29f5b9f itself in a fresh clone with an empty build folder
+(68 minutes), ends in **SIGNOFF PASS** with 32 checks passing (frozen and
+levels not applicable), rebuilt and record included, and every own check
+passes. Its final database equals that of r27 (the earlier clean build, of
+ef568ff with `--record`) byte for byte, and so do its views and its figures.
+Run r28-release, `make release` (`signoff run --release`) on r28's build,
+applies the release bars and compares r28's figures with runs/signoff.csv:
+**SIGNOFF PASS**: nothing is open, and all 14 faults are caught, the
+release-only ones included (20 minutes). Only SIGNOFF PASS
 from the machine's `signoff` command counts as signed off; the project needs
 that command and does not reproduce its checks. signoff/pending holds one
 project row, `lock_cells`: the locked limits plan 62,000 cells, twice the
@@ -59,55 +56,49 @@ targets of 44.0 and 10.0 mW:
   after).
 
 Every figure below is from r24, the build that wrote the committed views and
-runs/signoff.csv, and was reproduced by r27, the release build, to within its last digit
-but for setup (+0.084 ns) and hold (+0.079 ns). The ECO of r24 and r25 took its
+runs/signoff.csv, and was reproduced by r27 and r28, the release builds, to
+within its last digit but for setup (+0.084 ns) and hold (+0.079 ns). The ECO of r24 and r25 took its
 hold cells in an order of memory addresses, so r25 missed r24's Liberty models
 by 13 ps; commit ef568ff orders them by name, and r26 and r27 then built
-byte-equal final databases. The own checks ran inside r24 and r27.
-runs/signoff_excerpt.txt is r27-release-2's output, runs/release_1_3.rst the
+byte-equal final databases, as did r28. The own checks ran inside r24, r27
+and r28. runs/signoff_excerpt.txt is r28-release's output, runs/release_1_3.rst the
 release record with the before-and-after table, runs/r24_clock_power.rst the
 trials and failed runs that led to it, and runs/power_breakdown_r24.txt the
 breakdown after.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r24, 89032d2; r27, ef568ff |
-| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 32,768 logic cells at 3 lanes | r24; r27 |
-| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r24; r27 |
-| Setup, extracted, every mode and corner | met, not below release 1.2's +0.033 ns | +0.085 ns (slow, func) | r24; r27 |
-| Hold, extracted, every mode and corner | met, not below release 1.2's +0.072 ns | +0.079 ns (fast) | r24; r27 |
-| Slew, capacitance, fanout | Liberty limits | pass; fanout at most 8 on every clock net | r24; r27 |
-| Clock-pin slew at typical | at most 150 ps | 139.9 ps | r24; r27 |
-| Port loads (slow Liberty model) | data, reset and control inputs at most 20 fF | at most 14.3 fF; `clk_core` 20.5 fF | r24; r27 |
-| Port buffers (own check) | within 40 um of the pin, stub at most 10 fF | 28.6 um, 9.6 fF | r24; r27 |
-| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r24 and r27) | r24; r27 |
-| Strict antenna check (own) | ratio at most 220 | no gate flagged | r24; r27 |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | r24; r27 |
-| Power on the workload | at most 44.0 mW | 41.10 mW (typical corner) | r24; r27 |
-| Clock network power | at most 10.0 mW | 8.64 mW | r24 (`make power-breakdown`); r27 |
-| Static IR drop | within 3% | 0.186% (2.23 mV) | r24; r27 |
-| Decap | derived in the specification | 52,265 cells, 1.71 nF (typical) | r24; r27 |
-| Coverage | 90% of lines and branches | 100% and 99.54% | r24; r27 |
-| Mutants | 85% and 70% | 93.3% and 80% | r24; r27 |
-| Register skew | within 300 ps at every corner | 0.265 ns slow, 0.169 typical, 0.137 fast | r24; r27 |
-| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, floorplan, constraints, strict antenna, decap report, power breakdown) | pass | all pass | r24; r27 |
+| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r24, 89032d2; r27, ef568ff; r28, 29f5b9f |
+| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 32,768 logic cells at 3 lanes | r24; r27; r28 |
+| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r24; r27; r28 |
+| Setup, extracted, every mode and corner | met, not below release 1.2's +0.033 ns | +0.085 ns (slow, func) | r24; r27; r28 |
+| Hold, extracted, every mode and corner | met, not below release 1.2's +0.072 ns | +0.079 ns (fast) | r24; r27; r28 |
+| Slew, capacitance, fanout | Liberty limits | pass; fanout at most 8 on every clock net | r24; r27; r28 |
+| Clock-pin slew at typical | at most 150 ps | 139.9 ps | r24; r27; r28 |
+| Port loads (slow Liberty model) | data, reset and control inputs at most 20 fF | at most 14.3 fF; `clk_core` 20.5 fF | r24; r27; r28 |
+| Port buffers (own check) | within 40 um of the pin, stub at most 10 fF | 28.6 um, 9.6 fF | r24; r27; r28 |
+| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r24, r27 and r28) | r24; r27; r28 |
+| Strict antenna check (own) | ratio at most 220 | no gate flagged | r24; r27; r28 |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | r24; r27; r28 |
+| Power on the workload | at most 44.0 mW | 41.10 mW (typical corner) | r24; r27; r28 |
+| Clock network power | at most 10.0 mW | 8.64 mW | r24 (`make power-breakdown`); r27; r28 |
+| Static IR drop | within 3% | 0.186% (2.23 mV) | r24; r27; r28 |
+| Decap | derived in the specification | 52,265 cells, 1.71 nF (typical) | r24; r27; r28 |
+| Coverage | 90% of lines and branches | 100% and 99.54% | r24; r27; r28 |
+| Mutants | 85% and 70% | 93.3% and 80% | r24; r27; r28 |
+| Register skew | within 300 ps at every corner | 0.265 ns slow, 0.169 typical, 0.137 fast | r24; r27; r28 |
+| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, floorplan, constraints, strict antenna, decap report, power breakdown) | pass | all pass | r24; r27; r28 |
 
 The flow estimates and extracts at sign-off's RC, and its final slack equals
 sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep
 every untouched wire; on r24 pass 1 trimmed 44 leaves for skew and took setup
 from -0.594 to +0.085 ns with 79 cells, and pass 2 changed nothing.
 
-CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on a9fb5ab
-(4 minutes 25 seconds), after the gated RTL, and on 0b0da98 (3 minutes
-42 seconds), whose CI inputs equal the release commit's, since CI does not run
-the ECO that ef568ff changed.
+CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on 1765229
+(4 minutes 1 second), whose CI inputs equal the release commit's.
 
 ### Open, not checked, or left to the chip
 
-- No clean `make signoff` of the release commit 29f5b9f itself has run:
-  r27 built ef568ff, and 29f5b9f changes only the power breakdown's input
-  copies and its planted fault, which r27-release-2 ran on r27's build. The
-  run was cut short by the session's time.
 - Crossing mutant 108 (the control holding register loaded while waiting)
   survives sign-off's mutant check, whose bench cannot reach inside the design;
   `make check-cdc-hold` and its fault catch it (doc/verification.rst).
@@ -130,9 +121,10 @@ the ECO that ef568ff changed.
 - Power is from a zero-delay simulation, so glitch power is left out.
 - No scan capture mode is constrained; mode shift signs off shifting only.
 - Release 1.3 (29f5b9f) has no planted fault for the decap capacitance
-  script (`make decap-capacitance`); main has one since 0dfc796
-  (`open_decap_cell`, doc/verification.rst), caught when run on its own, and
-  no whole sign-off run has planted it yet.
+  script (`make decap-capacitance`). Main has one since 0dfc796
+  (`open_decap_cell`, doc/verification.rst): run r28-release-main, the
+  release bars with the configuration of fc56552 on a copy of r28's build,
+  gave SIGNOFF PASS with 15 of 15 faults, that one included.
 - The sum tree's 557 registers stay ungated: they toggle 0.30 times a cycle,
   and their stage valid is high in 74% of cycles, so a gate would save little.
 
@@ -145,7 +137,7 @@ slow and fast corner (each in a session of its own corner), SDC of each mode
 with the arrivals resolved, the stage-balance and fanout reports, and a clock
 insertion report of each corner. `make signoff` runs it ahead of the sign-off
 run. The LEF, both Liberty models and the three reports are committed under
-views/ (written by r24; r27 rebuilt them within sign-off's tolerance of 1% or 0.5 ps, and r26 and r27 rebuilt them equal to each other byte for byte), and sign-off's rebuilt check
+views/ (written by r24; r27 and r28 rebuilt them within sign-off's tolerance of 1% or 0.5 ps, and r26, r27 and r28 rebuilt them equal to each other byte for byte), and sign-off's rebuilt check
 compares the LEF and Liberty with those it rebuilds. The clock insertion and
 the Liberty models changed with the new register tree (doc/integration.rst,
 Clocks). GDS, netlist and SPEF are not committed: they come from `make
@@ -156,10 +148,10 @@ signoff`. doc/integration.rst says how the chip top uses them.
 | | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
 | Commit | 29f5b9f | df5675b | 3000844 | 3644c4b |
-| Build | run r27: `make signoff NUM_CORES=8` of ef568ff in a fresh clone, empty build folder, with `--record` | run r18, the same | run r15, the same | run r11, the same |
-| Release bars | run r27-release-2: `make release` on r27's build, with the configuration of 29f5b9f | run r18-release, the same | run r15-release, the same | run r11-release, the same |
+| Build | run r28: `make signoff NUM_CORES=8` of 29f5b9f in a fresh clone, empty build folder (r27, the same of ef568ff with `--record`, before it) | run r18, the same | run r15, the same | run r11, the same |
+| Release bars | run r28-release: `make release` on r28's build (r27-release-2 on r27's before it) | run r18-release, the same | run r15-release, the same | run r11-release, the same |
 | Verdict | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
-| Hand-off views | those of r24, committed in views/, rebuilt within tolerance by r27 | those of r16 | those of r15 | those of r11 |
+| Hand-off views | those of r24, committed in views/, rebuilt within tolerance by r27 and r28 | those of r16 | those of r15 | those of r11 |
 | Record | runs/release_1_3.rst | runs/release_1_2.rst | runs/release_1_1.rst | runs/release_1_0.rst |
 | Open | the `lock_cells` row on the limits; the items listed under Status above | as 1.3, with the release 1.2 tree (clock network 18.68 mW) | port loads up to 243 fF and no decap, besides the items above | as 1.1, and the antenna input found after it |
 

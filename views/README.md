@@ -2,9 +2,10 @@
 
 These files are generated; none is edited by hand. They were made by run
 r24, the first build with the register tree sized to its loads and the ECO's
-skew trim (runs/r24_clock_power.rst). Run r27, the clean build of release
-1.3, rebuilt them within sign-off's tolerance (Liberty figures within 1% or
-0.5 ps), since its ECO takes its cells in the order of their names. A release
+skew trim (runs/r24_clock_power.rst). Runs r27 and r28, the clean builds
+of release 1.3, rebuilt them within sign-off's tolerance (Liberty figures
+within 1% or 0.5 ps), since their ECO takes its cells in the order of their
+names; r28's views equal r27's byte for byte. A release
 built from this commit or a later one must rebuild them within that tolerance
 (sign-off's rebuilt check); see runs/release_1_3.rst. `make views` writes the
 same files, with the GDS, netlist, SPEF and SDC that are not committed, under
