@@ -95,7 +95,8 @@ every untouched wire; on r24 pass 1 trimmed 44 leaves for skew and took setup
 from -0.594 to +0.085 ns with 79 cells, and pass 2 changed nothing.
 
 CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on 1765229
-(4 minutes 1 second), whose CI inputs equal the release commit's.
+(4 minutes 1 second), whose CI inputs equal the release commit's, and on
+6d3f7b4 (3 minutes 55 seconds), which adds the decap capacitance fault.
 
 ### Open, not checked, or left to the chip
 
