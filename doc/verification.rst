@@ -202,7 +202,9 @@ its ports but has lost its two transistors, and the script reads that copy
 through ``CELL_NETLIST``. Run on its own in a clone of the project with
 ``signoff run --only faults``, the fault was caught: the clean copy measured
 every cell, and the altered one stopped with ``no capacitance for
-sg13g2_decap_8 at the typical corner`` (it read ``-0``).
+sg13g2_decap_8 at the typical corner`` (it read ``-0``). In run r28-release-main,
+the release bars with the configuration of commit fc56552 on a copy of r28's
+build, it was one of 15 faults caught.
 
 The strict antenna check runs only in ``make signoff`` (about seven minutes on
 three threads). Its edits to the kit's deck are those given in the sign-off
