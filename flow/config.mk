@@ -55,9 +55,21 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export PLACE_PINS_ARGS = -exclude bottom:*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/sram_read_buffers.tcl
 export SCAN_CHAINS = 4
+
+# One tie cell serves at most TIE_FANOUT pins within a TIE_SQUARE um square
+# (flow/tie_share.tcl). The specification (Spare cells) derives both.
+export TIE_FANOUT = 8
+export TIE_SQUARE = 40
+
+# Spare cell sites on a grid of SPARE_PITCH um squares, each holding at least
+# SPARE_MIN_CELLS logic cells, and every logic cell within SPARE_REACH um
+# (x plus y) of a site (flow/spares.tcl).
+export SPARE_PITCH = 150
+export SPARE_REACH = 150
+export SPARE_MIN_CELLS = 10
 
 # Every port gets its own fixed buffer beside its pin (flow/port_buffers.tcl),
 # so the stock port buffering is off. A buffer is placed within this many um
@@ -81,6 +93,14 @@ export CLOCK_LEAF_BUFFER = sg13g2_buf_2
 export CLOCK_TREE_BUFFER = sg13g2_buf_8
 export CLOCK_ROOT_BUFFER = sg13g2_buf_8
 export CLOCK_TRIM_BUFFER = sg13g2_buf_4
+
+# A leaf whose registers span more than CLOCK_LEAF_SPAN um (half perimeter) is
+# cut into parts that fit, each behind a trim buffer, and a leaf buffer whose
+# estimated load exceeds CLOCK_LEAF_LOAD fF at the slow corner becomes a trim
+# buffer. The specification (Clock trees) derives both from the leaf buffer's
+# 43 fF at 150 ps.
+export CLOCK_LEAF_SPAN = 120
+export CLOCK_LEAF_LOAD = 38
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TRIM_BUFFER) $(CLOCK_TREE_BUFFER)} \
   -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_TREE_BUFFER) \

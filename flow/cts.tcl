@@ -68,6 +68,89 @@ foreach net [$block getNets] {
 }
 puts "Clock fanout split buffers: $split"
 
+# LEAF SPAN AND DRIVE
+# A leaf is sized in the specification (Clock trees) for eight registers and
+# about 100 um of wire. The tree builder also leaves leaves whose registers
+# lie far apart (five registers of the output stage over 550 um, 140 ps of
+# slew at typical on release 1.3). Registers of a leaf wider than
+# CLOCK_LEAF_SPAN are cut in halves along the longer side until each part
+# fits, and each part gets a buffer of its own amid its registers. A leaf
+# buffer whose registers and wire exceed what the derivation gives it is
+# then upsized to the trim buffer.
+proc register_sinks {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {[[$pin getMTerm] getName] ne "CLK" || [[$pin getInst] findITerm SCD] eq "NULL"} {
+      return {}
+    }
+    lappend sinks [list [lindex [$pin getAvgXY] 1] [lindex [$pin getAvgXY] 2] $pin]
+  }
+  return $sinks
+}
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc cut_by_span {points span} {
+  if {[llength $points] < 2 || [half_perimeter $points] <= $span} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [cut_by_span [lrange $sorted $half end] $span]]
+}
+
+set span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
+set leaf_cut 0
+set leaf_parts 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set sinks [register_sinks $net]
+  if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $span} continue
+  foreach part [cut_by_span $sinks $span] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_leaf_part_$leaf_parts $x $y]
+    set branch [clock_net clk_leaf_part_net_$leaf_parts]
+    foreach sink $part {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    incr leaf_parts
+  }
+  incr leaf_cut
+}
+puts "Clock leaves cut by span: $leaf_cut, into $leaf_parts parts"
+
+# Pins at 2.75 fF and wire at the slow corner's 0.19 fF/um, over 1.2 times
+# the half perimeter of the registers and their buffer
+set upsized 0
+set trim_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(CLOCK_LEAF_BUFFER)} continue
+  set sinks [register_sinks $net]
+  if {[llength $sinks] == 0} continue
+  set points [concat $sinks [list [lrange [$driver getAvgXY] 1 2]]]
+  set load [expr {2.75 * [llength $sinks] + 0.19 * 1.2 * [ord::dbu_to_microns [half_perimeter $points]]}]
+  if {$load <= $::env(CLOCK_LEAF_LOAD)} continue
+  [$driver getInst] swapMaster $trim_master
+  incr upsized
+}
+puts "Clock leaf buffers upsized for their load: $upsized"
+estimate_parasitics -placement
+
 # SRAM CLOCK BRANCH
 # A root buffer beside the clk_core port's buffer feeds a trunk along the
 # middle of the core, with one buffer at each SRAM column, and each SRAM gets
