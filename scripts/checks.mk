@@ -9,6 +9,7 @@ flow_value = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONF
   print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 SLOW_LIBS ?= $(call flow_value,SLOW_LIB_FILES)
 FAST_LIBS ?= $(call flow_value,FAST_LIB_FILES)
+TYP_LIBS ?= $(call flow_value,TYP_LIB_FILES)
 SLOW_CELL_LIB = $(filter %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
 SLOW_MACRO_LIBS = $(filter-out $(SLOW_CELL_LIB),$(SLOW_LIBS))
 
@@ -25,6 +26,7 @@ TREE_ODB ?= $(or $(CHECK_FINAL_ODB),$(RESULTS)/4_cts.odb)
 SCAN_ODB ?= $(LAYOUT_ODB)
 SLOW_SPEF ?= $(if $(CHECK_FINAL_ODB),$(FINAL_PARASITICS)/slow_1p08V_125C.spef)
 FAST_SPEF ?= $(if $(CHECK_FINAL_ODB),$(FINAL_PARASITICS)/fast_1p32V_m40C.spef)
+TYP_SPEF ?= $(if $(CHECK_FINAL_ODB),$(FINAL_PARASITICS)/typ_1p20V_25C.spef)
 
 # Simulation models
 RTL_FILES = rtl/howrah_pci_pkg.sv $(filter-out rtl/howrah_pci_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -59,6 +61,29 @@ check-clock-skew:
 	    CHECK_DIR=$(CHECKS_DIR)/clock-skew/$$corner CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
 	      CHECK_ODB=$(TREE_ODB) CHECK_SPEF="$$spef" CHECK_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
 	      $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_skew.tcl || status=1; \
+	  done; \
+	  exit $$status'
+
+# CLOCK NETS
+# Worst slew at the sinks of every clock net, in ps. The tree is sized for
+# 150 ps at the slow corner (specification, Clock trees), and 120 ps at the
+# typical corner keeps a fifth of sign-off's 150 ps limit for the ECO. The
+# check reads an extraction only, so it runs once the final database exists.
+CLOCK_NETS_ODB ?= $(or $(CHECK_FINAL_ODB),$(FINAL_ODB))
+CLOCK_SLEW_SLOW ?= 150
+CLOCK_SLEW_TYPICAL ?= 120
+
+.PHONY: clock-nets
+
+clock-nets:
+	@$(RUN_CHECK) clock-nets sh -c 'status=0; \
+	  for corner in slow typ; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef="$(SLOW_SPEF)"; limit=$(CLOCK_SLEW_SLOW); \
+	    else libs="$(TYP_LIBS)"; spef="$(TYP_SPEF)"; limit=$(CLOCK_SLEW_TYPICAL); fi; \
+	    mkdir -p $(CHECKS_DIR)/clock-nets/$$corner; \
+	    CHECK_DIR=$(CHECKS_DIR)/clock-nets/$$corner CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_SLEW_LIMIT=$$limit \
+	      CHECK_ODB=$(CLOCK_NETS_ODB) CHECK_SPEF="$$spef" CHECK_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
+	      $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_nets.tcl || status=1; \
 	  done; \
 	  exit $$status'
 
