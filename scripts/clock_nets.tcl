@@ -134,6 +134,7 @@ foreach clock {clk_core clk_fabric} {
     set endpoints 0
     set worst_slew 0.0
     set worst_pin ""
+    set endpoint_slew 0.0
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal] || [is_diode $pin]} continue
       incr sinks
@@ -151,6 +152,7 @@ foreach clock {clk_core clk_fabric} {
         lappend queue [list $next [expr {$level + 1}]]
       } else {
         incr endpoints
+        set endpoint_slew [expr {max($endpoint_slew, $slew * 1e3)}]
       }
     }
     if {$sinks == 0} continue
@@ -164,7 +166,7 @@ foreach clock {clk_core clk_fabric} {
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
     set lengths [layer_lengths $net]
     set routed [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
-    lappend rows [list $clock $level [$net getName] $driver_cell $sinks $endpoints $wire $pins $worst_slew $worst_pin \
+    lappend rows [list $clock $level [$net getName] $driver_cell $sinks $endpoints $wire $pins $worst_slew $worst_pin $endpoint_slew \
       $half_perimeter $routed $lengths]
   }
 }
@@ -176,14 +178,14 @@ if {[llength $rows] == 0} {
 # NETS
 set table [open [file join $::env(CHECK_DIR) clock_nets.tsv] w]
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-puts $table [join [concat {clock level net driver sinks endpoints wire_fF pin_fF total_fF slew_ps allowance_ps worst_pin \
+puts $table [join [concat {clock level net driver sinks endpoints wire_fF pin_fF total_fF slew_ps allowance_ps worst_pin endpoint_slew_ps \
   half_perimeter_um routed_um} [lmap layer $layers {string cat $layer _um}]] \t]
 foreach row [lsort -index 2 [lsort -integer -index 1 [lsort -index 0 $rows]]] {
-  lassign $row clock level net driver sinks endpoints wire pins slew pin half_perimeter routed lengths
+  lassign $row clock level net driver sinks endpoints wire pins slew pin endpoint_slew half_perimeter routed lengths
   set total [expr {$wire + $pins}]
   set by_layer [lmap layer $layers {format %.1f [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]}]
   puts $table [join [concat [list $clock $level $net $driver $sinks $endpoints [format %.2f $wire] [format %.2f $pins] \
-    [format %.2f $total] [format %.1f $slew] $allowance $pin [format %.1f $half_perimeter] [format %.1f $routed]] $by_layer] \t]
+    [format %.2f $total] [format %.1f $slew] $allowance $pin [format %.1f $endpoint_slew] [format %.1f $half_perimeter] [format %.1f $routed]] $by_layer] \t]
   item [expr {$slew <= $allowance}] [format "%s %s level %d %s (%s, %d sinks): wire %.1f fF, pins %.1f fF, total %.1f fF, slew %.1f ps (%s)" \
     $corner $clock $level $net $driver $sinks $wire $pins $total $slew $allowance]
 }
