@@ -68,6 +68,33 @@ foreach net [$block getNets] {
 }
 puts "Clock fanout split buffers: $split"
 
+# CLOCK GATES BESIDE THEIR SUBTREES
+# The placer puts each clock gate beside its enable logic, and the tree builder
+# roots the gate's subtree amid its registers, up to 650 um away. The gate's
+# own output then drove that wire at 580 ps of slew (release 1.3). A gate
+# farther than CLOCK_GATE_REACH from the one buffer that it drives is moved
+# beside it, so that the tree's buffer above drives the distance instead.
+set reach [ord::microns_to_dbu $::env(CLOCK_GATE_REACH)]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] eq "NULL"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [$pin getInst]
+    }
+  }
+  if {[llength $loads] != 1} continue
+  lassign [$inst getLocation] x y
+  lassign [[lindex $loads 0] getLocation] load_x load_y
+  if {abs($x - $load_x) + abs($y - $load_y) <= $reach} continue
+  $inst setLocation $load_x $load_y
+  incr gates_moved
+}
+puts "Clock gates moved beside their subtrees: $gates_moved"
+
 # LEAF SPAN AND DRIVE
 # A leaf is sized in the specification (Clock trees) for eight registers and
 # about 100 um of wire. The tree builder also leaves leaves whose registers
@@ -115,16 +142,44 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
   set sinks [register_sinks $net]
   if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $span} continue
-  foreach part [cut_by_span $sinks $span] {
+  set parts [cut_by_span $sinks $span]
+
+  # A leaf buffer is cloned for each further part while its input net has
+  # room under the fanout limit, so that the registers keep their depth.
+  # Otherwise each part gets a trim buffer below the leaf.
+  set driver [[$net getFirstOutput] getInst]
+  set input [$driver findITerm A]
+  set clone 0
+  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+    set parent_loads 0
+    foreach pin [[$input getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        incr parent_loads
+      }
+    }
+    set clone [expr {$parent_loads + [llength $parts] - 1 <= 8}]
+  }
+  set first 1
+  foreach part $parts {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
-    set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_leaf_part_$leaf_parts $x $y]
+    if {$clone && $first} {
+      $driver setLocation $x $y
+      set first 0
+      continue
+    }
+    if {$clone} {
+      set buffer [place_cell [[$driver getMaster] getName] clk_leaf_part_$leaf_parts $x $y]
+      [$buffer findITerm A] connect [$input getNet]
+    } else {
+      set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_leaf_part_$leaf_parts $x $y]
+      [$buffer findITerm A] connect $net
+    }
     set branch [clock_net clk_leaf_part_net_$leaf_parts]
     foreach sink $part {
       [lindex $sink 2] disconnect
       [lindex $sink 2] connect $branch
     }
-    [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
     incr leaf_parts
   }

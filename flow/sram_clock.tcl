@@ -19,28 +19,3 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: $detached"
 
-# CLOCK GATES AMONG THEIR REGISTERS
-# The placer puts each clock gate beside its enable logic, up to 650 um from
-# the root of the subtree that the tree builder then grows under it, and the
-# gate's own output ran at 580 ps of slew over that distance (release 1.3).
-# Each gate goes to the median of its registers before the tree is built.
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    lappend xs [lindex [$pin getAvgXY] 1]
-    lappend ys [lindex [$pin getAvgXY] 2]
-  }
-  if {[llength $xs] == 0} continue
-  set middle [expr {[llength $xs] / 2}]
-  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-  incr moved
-}
-detailed_placement
-check_placement -verbose
-puts "Clock gates moved among their registers: $moved"
