@@ -25,6 +25,12 @@ module norm_lane
 
   localparam logic signed [ROUND_WIDTH-1:0] ROUND_LIMIT = ROUND_WIDTH'(PHASOR_LIMIT);
 
+  // First rotation sums, constants because stage 0 rotates a constant
+  localparam logic [ROTATE_WIDTH-1:0] START = ROTATE_WIDTH'(ROTATE_START);
+  localparam logic [ROTATE_WIDTH-1:0] ADDED = START + (START >> 1);
+  localparam logic [ROTATE_WIDTH-1:0] SUBTRACTED = START - (START >> 1);
+  localparam logic [ROTATE_WIDTH-1:0] HELD = ~(ADDED ^ SUBTRACTED);  // state bits that no direction of stage 0 changes
+
   function automatic logic [PHASOR_WIDTH-1:0] clamp_phasor(input logic signed [ROUND_WIDTH-1:0] value);
     if (value > ROUND_LIMIT) begin
       return PHASOR_WIDTH'(ROUND_LIMIT);
@@ -41,6 +47,17 @@ module norm_lane
 
   function automatic int select_copies(input int bits);
     return (bits + SELECT_SLICE - 1) / SELECT_SLICE;
+  endfunction
+
+  // Inverter bit that takes operand bit b, counting only the bits not held
+  function automatic int inverter_index(input logic [ROTATE_WIDTH-1:0] held, input int b);
+    int index = 0;
+    for (int i = 0; i < b; i++) begin
+      if (!held[i]) begin
+        index++;
+      end
+    end
+    return index;
   endfunction
 
   // The second direction of rotation stage k selects its registers' inputs.
@@ -152,7 +169,8 @@ module norm_lane
   // both directions for the rotation one stage behind. The direction of the
   // first iteration comes from dir copies, each of which drives a slice of a
   // conditional inverter and nothing else, or the adder's carry input. The
-  // second iteration takes the sign just computed.
+  // top operand bits, where x is zero extended, take the dir copy itself.
+  // The second iteration takes the sign just computed.
   for (genvar k = 0; k < STAGES; k++) begin : g_vector
     localparam int FIRST = 2 * k;
     localparam int SECOND = 2 * k + 1;
@@ -184,12 +202,14 @@ module norm_lane
       end
 
       conditional_invert #(
-        .WIDTH (Y_BITS)
+        .WIDTH (Y_BITS - 1)
       ) u_y_invert (
-        .value  ({1'b0, x_in[VECTOR_WIDTH-1:FIRST]}),
-        .invert (y_dir_bits),
-        .result (y_steered)
+        .value  (x_in[VECTOR_WIDTH-1:FIRST]),
+        .invert (y_dir_bits[Y_BITS-2:0]),
+        .result (y_steered[Y_BITS-2:0])
       );
+
+      assign y_steered[Y_BITS-1] = y_dir_bits[Y_BITS-1];
 
       assign y_operand = {{(FIRST - 1){y_steered[Y_BITS-1]}}, y_steered};
       assign y_carry_in_dir = g_vector[k-1].g_state.y_carry_dir;
@@ -389,10 +409,19 @@ module norm_lane
       assign u_carry_dir = 1'b1;
       assign v_carry_dir = 1'b0;
     end else begin : g_first
-      logic [FIRST_BITS-1:0] u_dir_bits;
-      logic [FIRST_BITS-1:0] v_dir_bits;
-      logic [FIRST_BITS-1:0] u_steered;
-      logic [FIRST_BITS-1:0] v_steered;
+      localparam logic [ROTATE_WIDTH-1:0] FIRST_HELD = (k == 1) ? (HELD >> FIRST) : '0;
+      localparam int INVERTER_BITS = inverter_index(FIRST_HELD, FIRST_BITS);
+
+      logic [FIRST_BITS-1:0]    u_dir_bits;
+      logic [FIRST_BITS-1:0]    v_dir_bits;
+      logic [FIRST_BITS-1:0]    u_steered;
+      logic [FIRST_BITS-1:0]    v_steered;
+      logic [INVERTER_BITS-1:0] u_value;
+      logic [INVERTER_BITS-1:0] v_value;
+      logic [INVERTER_BITS-1:0] u_invert;
+      logic [INVERTER_BITS-1:0] v_invert;
+      logic [INVERTER_BITS-1:0] u_result;
+      logic [INVERTER_BITS-1:0] v_result;
 
       assign u_in = g_rotate[k-1].g_state.u;
       assign v_in = g_rotate[k-1].g_state.v;
@@ -402,20 +431,38 @@ module norm_lane
         assign v_dir_bits[b] = g_vector[k].g_first_dir.v_first_dir[b * FIRST_COPIES / FIRST_BITS];
       end
 
+      // Operand bits that stage 0 holds constant are steered outside the
+      // kept inverters, so that synthesis folds them into the adders.
+      for (genvar b = 0; b < FIRST_BITS; b++) begin : g_steer
+        if (FIRST_HELD[b]) begin : g_held
+          assign u_steered[b] = v_in[FIRST+b] ^ u_dir_bits[b];
+          assign v_steered[b] = u_in[FIRST+b] ^ v_dir_bits[b];
+        end else begin : g_inverted
+          localparam int INDEX = inverter_index(FIRST_HELD, b);
+
+          assign u_value[INDEX] = v_in[FIRST+b];
+          assign v_value[INDEX] = u_in[FIRST+b];
+          assign u_invert[INDEX] = u_dir_bits[b];
+          assign v_invert[INDEX] = v_dir_bits[b];
+          assign u_steered[b] = u_result[INDEX];
+          assign v_steered[b] = v_result[INDEX];
+        end
+      end
+
       conditional_invert #(
-        .WIDTH (FIRST_BITS)
+        .WIDTH (INVERTER_BITS)
       ) u_u_invert (
-        .value  (v_in[ROTATE_WIDTH-1:FIRST]),
-        .invert (u_dir_bits),
-        .result (u_steered)
+        .value  (u_value),
+        .invert (u_invert),
+        .result (u_result)
       );
 
       conditional_invert #(
-        .WIDTH (FIRST_BITS)
+        .WIDTH (INVERTER_BITS)
       ) u_v_invert (
-        .value  (u_in[ROTATE_WIDTH-1:FIRST]),
-        .invert (v_dir_bits),
-        .result (v_steered)
+        .value  (v_value),
+        .invert (v_invert),
+        .result (v_result)
       );
 
       assign u_operand = {{FIRST{u_steered[FIRST_BITS-1]}}, u_steered};
@@ -479,15 +526,11 @@ module norm_lane
         // The first stage rotates a constant, so a state bit either is the
         // same under both directions or follows them. Only the latter are
         // registers.
-        localparam logic [ROTATE_WIDTH-1:0] START = ROTATE_WIDTH'(ROTATE_START);
-        localparam logic [ROTATE_WIDTH-1:0] ADDED = START + (START >> SECOND);
-        localparam logic [ROTATE_WIDTH-1:0] SUBTRACTED = START - (START >> SECOND);
-
         wire [ROTATE_WIDTH-1:0] held_u;
         wire [ROTATE_WIDTH-1:0] held_v;
 
         for (genvar b = 0; b < ROTATE_WIDTH; b++) begin : g_bit
-          if (ADDED[b] == SUBTRACTED[b]) begin : g_constant
+          if (HELD[b]) begin : g_constant
             assign held_u[b] = ADDED[b];
             assign held_v[b] = ADDED[b];
           end else begin : g_follow
