@@ -177,7 +177,9 @@ floorplan-picture:
 # session of its own corner. The shipped SDC is then read back alone on the
 # netlist in OpenSTA. The clock insertion report reads each corner in a
 # session of its own. The stage-balance and fanout reports are copied as they
-# stand when they are newer than the database, and made again otherwise.
+# stand when they are newer than the database, and made again otherwise. The
+# spare cell report is always made again on the views' database, and copied
+# even when it fails, since make check-own judges it.
 VIEWS = build/views
 VIEWS_ODB ?= $(FINAL_ODB)
 VIEWS_THREADS ?= 4
@@ -214,6 +216,10 @@ views:
 	  [ $$report -nt $(VIEWS_ODB) ] || { echo "views: no $$check report of $(VIEWS_ODB)"; exit 1; }; \
 	  cp $$report $(VIEWS)/howrah_pci_$$check.rpt; \
 	done
+	rm -f $(CHECKS_DIR)/spares/spares.rpt
+	-$(MAKE) --no-print-directory spares-report LAYOUT_ODB=$(VIEWS_ODB)
+	@[ $(CHECKS_DIR)/spares/spares.rpt -nt $(VIEWS_ODB) ] || { echo "views: no spares report of $(VIEWS_ODB)"; exit 1; }
+	cp $(CHECKS_DIR)/spares/spares.rpt $(VIEWS)/howrah_pci_spares.rpt
 
 # PORT PATHS
 # The worst setup and hold path of each port group, on the database and

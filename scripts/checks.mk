@@ -34,7 +34,7 @@ SRAM_FILES = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 OWN_CHECKS = check-stages check-fanout check-latency check-scan-shift check-four-state check-clock-skew \
-  check-cdc-hold check-port-boundary
+  check-cdc-hold check-port-boundary spares-report
 
 .PHONY: check-own $(OWN_CHECKS)
 
@@ -47,6 +47,13 @@ check-stages:
 check-fanout:
 	@CHECK_DIR=$(CHECKS_DIR)/fanout CHECK_ODB=$(LAYOUT_ODB) \
 	  $(RUN_CHECK) fanout $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/fanout.tcl
+
+# SPARE CELLS
+# The clusters, their ties and their reach over the logic cells, listed in
+# $(CHECKS_DIR)/spares/spares.rpt, which make views copies.
+spares-report:
+	@CHECK_DIR=$(CHECKS_DIR)/spares CHECK_ODB=$(LAYOUT_ODB) \
+	  $(RUN_CHECK) spares $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/spares_report.tcl
 
 # CLOCK TREE
 # One session a corner, so that no corner's latency leaks into the other.
