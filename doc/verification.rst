@@ -159,8 +159,12 @@ decap-capacitance     each decap cell's capacitance measured in   sg13g2_decap_8
                       ngspice at three corners; fails on a        removed from a copy of the
                       missing tool, file or result                kit's cell netlist
 power-breakdown       sign-off's power split by group; every      the clock gates' activity
-                      group equal to sign-off's figure            removed from the copy's
-                                                                  workload activity
+                      group equal to sign-off's figure; no spare  removed from the copy's
+                      pin toggles on the workload                 workload activity
+spares-report         every spare cluster complete, on its own    one spare nand resized to
+                      ties and locked in one row segment; every   sg13g2_nand2_2 in the final
+                      logic cell within 150 um of a spare of      database
+                      each kind
 ====================  ==========================================  ==============================
 
 The port boundary check reads the final database and sign-off's slow
@@ -238,6 +242,36 @@ lines of the clock gates from the breakdown's copy of sign-off's activity
 sign-off's folder when that holds the files), and the breakdown then stops
 with ``power_breakdown: 128 pins have no activity from ...`` on r27's build
 (116 on r18's).
+
+``make spares-report`` (part of ``make check-own``) holds the spare cells of
+the layout database to their own table of roles, cells and tie polarities,
+without reading the flow script that places them. It fails when a spare is
+missing, on another master, out of its cluster's abutting locked row segment,
+on a net other than its cluster's tie net of the right polarity, or loaded at
+an output, when a tie net has a pin outside its cluster or more than 8 loads,
+when a spare supply pin is open, when the clusters of a site are neither in
+neighbouring rows nor side by side, when a logic cell lies more than 150 um
+(x plus y, cell centres) from every spare of some kind, and when the database
+holds no spare. Logic cells are the core cells other than spares, ties,
+decap, fill and antenna diodes. The listing, with each cluster's place, each
+kind's count and area and the farthest logic cell of each region from each
+kind, goes to ``build/checks/spares/spares.rpt``, which ``make views`` copies
+to ``howrah_pci_spares.rpt``. Its planted fault
+(``tests/faults/resized_spare.tcl``) swaps the first spare nand by name for
+``sg13g2_nand2_2``. On a copy of the global placement database of build x1 it
+failed the check with ``FAIL  1 spare cells resized: spare_bus_52a_nand is
+sg13g2_nand2_2, not sg13g2_nand2_1``, and the wider cell also pushed the
+cluster off its segment.
+
+The other own checks count the spares apart by their name prefix
+(``spare_``). The floorplan check requires every design scan flop on a chain
+and no spare flop on one, the scan netlist notes the spare flops, the clock
+skew check notes how many spare flops are on a clock (a spare on a clock is a
+sink like any other register), the decap report lists the spare area on a line
+of its own, and the power breakdown gives the spares a group of their own.
+Sign-off counts spare flops as registers and the other spares as
+combinational cells, so the breakdown compares those sums with sign-off's
+figures, and it fails when any spare pin toggles in the workload's activity.
 
 RTL freeze
 ----------

@@ -301,13 +301,20 @@ proc next_in_chain {net} {
   return $found
 }
 
+# Spare flops are scan flops with their pins tied, so they are counted apart
+# and must be on no chain.
 set pairs [synchroniser_pairs]
 set all_scan 0
+set spare_flops 0
 set unswapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[$inst findITerm SCD] ne "NULL"} {
-    incr all_scan
+    if {[string match spare_* [plain_name $inst]]} {
+      incr spare_flops
+    } else {
+      incr all_scan
+    }
   } elseif {[regexp {^sg13g2_df} $master]} {
     incr unswapped
   }
@@ -315,6 +322,7 @@ foreach inst [$block getInsts] {
 verdict [expr {$unswapped == 0}] "$unswapped flops left without scan"
 
 set chained 0
+set chained_spares {}
 set expected_clock {clk_core clk_core clk_core clk_fabric}
 for {set chain 0} {$chain < 4} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -336,6 +344,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
       break
     }
     incr length
+    if {[string match spare_* [plain_name $item]]} {
+      lappend chained_spares [plain_name $item]
+    }
     set clock [clock_port [$item findITerm CLK]]
     if {$clock ni $clocks} {
       lappend clocks $clock
@@ -352,7 +363,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
   verdict [expr {$last ne "" && ![dict exists $pairs $last]}] \
     "chain $chain does not end on a synchroniser's first stage"
 }
+set chained [expr {$chained - [llength $chained_spares]}]
 verdict [expr {$chained == $all_scan}] "$chained of $all_scan scan flops in the chains"
+verdict [expr {[llength $chained_spares] == 0}] "$spare_flops spare flops (spare_*) counted apart,\
+  [llength $chained_spares] of them in a chain (0)[expr {[llength $chained_spares] ? ": [join [lrange $chained_spares 0 2] {, }]" : ""}]"
 set loose 0
 dict for {first second} $pairs {
   foreach load [[[$first findITerm Q] getNet] getITerms] {

@@ -55,7 +55,15 @@ proc spread {values} {
 
 # REGISTERS
 # Clock gates are no sinks of the tree and SRAMs are judged apart, so both
-# are left out.
+# are left out. Spare flops have their clock pin tied low, so they are on no
+# clock and only counted, but a spare that an ECO put on a clock is a sink.
+set clocked_spares 0
+foreach cell [all_registers -clock [all_clocks] -edge_triggered -cells] {
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr clocked_spares
+  }
+}
+note "$corner: [llength [get_cells -quiet spare_*_flop]] spare flops (spare_*), $clocked_spares of them on a clock and judged as sinks"
 foreach clock {clk_core clk_fabric} {
   set pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {

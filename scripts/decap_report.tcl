@@ -62,6 +62,8 @@ proc bin {x y} {
 set macro_area 0.0
 set cell_area 0.0
 set fill_area 0.0
+set spare_area 0.0
+set spare_count 0
 set decaps {}
 set lanes {}
 set clock_drivers {}
@@ -95,6 +97,14 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] eq "CORE_SPACER"} {
     set fill_area [expr {$fill_area + $area}]
+    continue
+  }
+
+  # Spare cells and their ties are idle, so they are counted apart from the
+  # logic that the decap serves.
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
     continue
   }
 
@@ -211,8 +221,8 @@ set decap_total_area 0.0
 foreach master_name [array names decap_area] {
   set decap_total_area [expr {$decap_total_area + $decap_area($master_name)}]
 }
-set free_area [expr {$core_area - $macro_area - $cell_area - $decap_total_area}]
-set free_row_area [expr {$row_area - $cell_area - $decap_total_area}]
+set free_area [expr {$core_area - $macro_area - $cell_area - $spare_area - $decap_total_area}]
+set free_row_area [expr {$row_area - $cell_area - $spare_area - $decap_total_area}]
 set lane_names {}
 foreach lane [lsort -integer $lanes] {
   lappend lane_names "g_lane\[$lane\]"
@@ -229,15 +239,16 @@ foreach master_name [lsort [array names decap_count]] {
 }
 lappend lines [format "%-18s %8d %12.1f %16.2f" total [llength $decaps] $decap_total_area [expr {$total / 1000}]]
 lappend lines ""
-lappend lines [format "%-46s %12s" Area um2]
-lappend lines [format "%-46s %12.1f" "core" $core_area]
-lappend lines [format "%-46s %12.1f" "macros" $macro_area]
-lappend lines [format "%-46s %12.1f" "cells other than decap and fill" $cell_area]
-lappend lines [format "%-46s %12.1f" "decap" $decap_total_area]
-lappend lines [format "%-46s %12.1f" "fill" $fill_area]
-lappend lines [format "%-46s %12.1f" "free core (core - macros - cells - decap)" $free_area]
-lappend lines [format "%-46s %12.1f" "rows" $row_area]
-lappend lines [format "%-46s %12.1f" "free in rows (rows - cells - decap)" $free_row_area]
+lappend lines [format "%-52s %12s" Area um2]
+lappend lines [format "%-52s %12.1f" "core" $core_area]
+lappend lines [format "%-52s %12.1f" "macros" $macro_area]
+lappend lines [format "%-52s %12.1f" "cells other than spares, decap and fill" $cell_area]
+lappend lines [format "%-52s %12.1f" "spare cells and their ties ($spare_count, spare_*)" $spare_area]
+lappend lines [format "%-52s %12.1f" "decap" $decap_total_area]
+lappend lines [format "%-52s %12.1f" "fill" $fill_area]
+lappend lines [format "%-52s %12.1f" "free core (core - macros - cells - spares - decap)" $free_area]
+lappend lines [format "%-52s %12.1f" "rows" $row_area]
+lappend lines [format "%-52s %12.1f" "free in rows (rows - cells - spares - decap)" $free_row_area]
 lappend lines ""
 set masters {}
 foreach master_name [lsort [array names driver_masters]] {

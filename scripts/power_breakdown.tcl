@@ -148,7 +148,7 @@ foreach inst $instances {
 # combinational from the clock. A clock is gated below any cell that is not a
 # buffer or an inverter.
 foreach inst [all_registers -cells] {
-  if {![info exists macro([plain $inst])]} {
+  if {![info exists macro([plain $inst])] && ![string match spare_* [plain $inst]]} {
     set register([plain $inst]) $inst
   }
 }
@@ -202,10 +202,16 @@ proc classify {name class} {
 
 set twice 0
 set delay_cells {}
+set spares {}
 foreach inst $instances {
   set name [plain $inst]
   set cell [get_property $inst ref_name]
-  if {[info exists clock_cell($name)]} {
+  if {[string match spare_* $name]} {
+    set role [lindex [split $name _] end]
+    lappend spares $inst
+    classify $name [expr {$role eq "flop" ? "spare flops" : "spare cells"}]
+    add spare_roles $role $power($name)
+  } elseif {[info exists clock_cell($name)]} {
     lassign $clock_cell($name) root level
     if {[regexp {^port_buffer_(clk_core|clk_fabric)} $name -> port]} {
       classify $name "port buffer $port"
@@ -242,6 +248,30 @@ foreach inst $instances {
   }
 }
 set unclassified [expr {[llength $instances] - [array size class]}]
+
+# SPARE ACTIVITY
+# A spare whose pin toggles on the workload is wired to the design. The
+# workload's table is read for every pin, open outputs included, and the
+# timer's annotation is the fallback for a pin that the table lacks.
+set spare_pins 0
+set toggling {}
+foreach inst $spares {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[$pin is_pwr_gnd]} continue
+    set key [string map {/ .} [plain $pin]]
+    if {[info exists ::so::activity($key)]} {
+      set density [lindex $::so::activity($key) 0]
+    } elseif {[lindex [get_property $pin activity] 2] eq "user"} {
+      set density [lindex [get_property $pin activity] 0]
+    } else {
+      continue
+    }
+    incr spare_pins
+    if {$density > 0} {
+      lappend toggling "[plain $pin] [format %.4g $density]/s"
+    }
+  }
+}
 
 # CLOCK NET SWITCHING
 # The timer charges a driver 0.5 V^2 density times the pin and wire
@@ -467,7 +497,11 @@ foreach key [lsort -dictionary -index 0 [lsort -index 1 [array names register_un
   row [join $key " "] $sums [format " %9.3f" [expr {[lindex $sums 5] / [lindex $sums 0]}]]
 }
 row "registers" $classes(registers)
-compare "registers" $classes(registers) sequential_power_mw
+set sequential registers
+if {[info exists {classes(spare flops)}]} {
+  lappend sequential "spare flops"
+}
+compare "registers and spare flops" [sum_of classes $sequential] sequential_power_mw
 lappend lines "A gated register takes its clock below a clock gate. Q toggles is the mean count per cycle of the\
   register's own clock port ([format %.2f [expr {$frequency(clk_core) / 1e6}]] MHz clk_core,\
   [format %.2f [expr {$frequency(clk_fabric) / 1e6}]] MHz clk_fabric)."
@@ -511,7 +545,31 @@ set rest [list "combinational logic" {*}[lsearch -all -inline -not [lsort [array
 foreach key $rest {
   row $key $classes($key)
 }
-compare "combinational and other cells" [sum_of classes $rest] combinational_power_mw
+if {[info exists {classes(spare cells)}]} {
+  lappend rest "spare cells"
+}
+compare "combinational, other and spare cells" [sum_of classes $rest] combinational_power_mw
+lappend lines "The timer's power groups put sequential cells apart from the rest, so the spare flops join the\
+  registers' sum and the other spares, ties included, the combinational sum."
+lappend lines ""
+
+lappend lines "SPARE CELLS" $columns
+foreach key [lsort [array names spare_roles]] {
+  row $key $spare_roles($key)
+}
+foreach key {"spare flops" "spare cells"} {
+  if {[info exists classes($key)]} {
+    row $key $classes($key)
+  }
+}
+lappend lines "Spares are the instances named spare_*, by the role that ends the name, ties included.\
+  [llength $spares] spares, $spare_pins of their pins in the workload's activity, [llength $toggling] toggling."
+if {[llength $spares] > 0 && $spare_pins == 0} {
+  lappend failures "no pin of the [llength $spares] spares has activity from $activity"
+}
+if {[llength $toggling] > 0} {
+  lappend failures "[llength $toggling] spare pins toggle on the workload, first [join [lrange $toggling 0 4] {, }]"
+}
 lappend lines ""
 
 lappend lines "TOTAL" $columns

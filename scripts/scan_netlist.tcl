@@ -27,6 +27,17 @@ proc next_pins {net} {
   return $found
 }
 
+# Spare flops are scan flops with their clock and reset tied low, so they
+# stay in the netlist and hold their reset value. One found on a chain is a
+# stage of it like any other.
+set spare_flops 0
+set chained_spares 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  }
+}
+
 set arguments {}
 for {set chain 0} {$chain < 4} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -43,12 +54,17 @@ for {set chain 0} {$chain < 4} {incr chain} {
       }
       break
     }
+    if {[string match spare_* [$item getName]]} {
+      incr chained_spares
+    }
     incr length
     set net [[$item findITerm Q] getNet]
   }
   puts "note  chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
   lappend arguments "+length$chain=$length"
 }
+
+puts "note  $spare_flops spare flops (spare_*), $chained_spares of them on a chain"
 
 set file [open $::env(CHECK_DIR)/chains.args w]
 puts $file [join $arguments " "]

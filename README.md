@@ -176,11 +176,12 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flow` | synthesis to the final GDS, with the ECO round (sign-off's parasitics first, then repair passes) |
 | `make picture` | the layout picture above, from the final database |
 | `make power-sources` | the IR feed points in signoff/howrah_pci.toml, from the floorplan's straps |
-| `make power-breakdown` | sign-off's power of the final database by group, clock network by class, registers gated and ungated by unit (`build/power/breakdown.txt`); it fails unless the groups add up to sign-off's figures |
+| `make power-breakdown` | sign-off's power of the final database by group, clock network by class, registers gated and ungated by unit, spares apart (`build/power/breakdown.txt`); it fails unless the groups add up to sign-off's figures, or when a spare pin toggles |
 | `python3 scripts/port_loads.py views/howrah_pci_slow.lib views/howrah_pci_fast.lib` | the port loads and drive that the integration notes quote, from the Liberty models |
 | `make signoff` | a clean rebuild, the hand-off views, the whole sign-off run and the project's own checks (about an hour on 8 cores) |
 | `make release` | the release bars (`signoff run --release`) on the build that `make signoff` left |
-| `make check-own` | stage balance, fanout, latency, scan shift, four-state, clock skew, crossing holding register and port boundary checks |
+| `make check-own` | stage balance, fanout, latency, scan shift, four-state, clock skew, crossing holding register and port boundary checks, and the spare cell report |
+| `make spares-report` | the spare clusters, their ties and their reach over the logic cells, on the layout database (`build/checks/spares/spares.rpt`) |
 | `make check-port-boundary` | every port's own buffer within 40 um of its pin, its stub at most 10 fF and each data input at most 20 fF, on the final database |
 | `make decap-capacitance`, `make decap-report` | the decap cells' capacitance from ngspice on the kit's models, and the decap in the final database |
 | `make views` | the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) |
