@@ -68,7 +68,7 @@ export TIE_SQUARE = 40
 # SPARE_MIN_CELLS logic cells, and every logic cell within SPARE_REACH um
 # (x plus y) of a site (flow/spares.tcl).
 export SPARE_PITCH = 150
-export SPARE_REACH = 150
+export SPARE_REACH = 125
 export SPARE_MIN_CELLS = 10
 
 # Every port gets its own fixed buffer beside its pin (flow/port_buffers.tcl),
@@ -101,10 +101,6 @@ export CLOCK_TRIM_BUFFER = sg13g2_buf_4
 # 43 fF at 150 ps.
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_LEAF_LOAD = 38
-
-# A clock gate farther than this from the one buffer that it drives, in um,
-# is moved beside that buffer once the tree is built.
-export CLOCK_GATE_REACH = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TRIM_BUFFER) $(CLOCK_TREE_BUFFER)} \
   -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_TREE_BUFFER) \

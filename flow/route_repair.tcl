@@ -13,6 +13,8 @@ source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 # routes see those detours, so each leaf whose registers all arrive more than
 # GRT_SKEW_TARGET ahead of the latest register gets a trim buffer here, and the
 # design is routed again before the repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]

@@ -66,6 +66,18 @@ foreach inst [$block getInsts] {
     [region_of $name $regions]]
 }
 
+# SRAM signal pins, beside which the read buffers and diodes go after
+# placement
+set cover $cells
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend cover [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] other]
+  }
+}
+
 # SITES
 set squares [dict create]
 foreach cell $cells {
@@ -131,7 +143,7 @@ proc farthest {cells sites} {
   return [list $worst $where]
 }
 while 1 {
-  lassign [farthest $cells $sites] worst cell
+  lassign [farthest $cover $sites] worst cell
   if {$worst <= $reach} break
   lappend sites $cell
 }
@@ -193,60 +205,80 @@ proc segment_free {taken row x0 x1} {
   return 1
 }
 
-# Nearest free place for a segment of the given width, as row and x
-proc find_segment {taken rows x y width} {
+# Nearest free place for a pair of segments of the given widths, one above
+# the other from the same x, as the two rows and x
+proc row_above {rows_at row x0 x1} {
+  set top [[$row getBBox] yMax]
+  if {![dict exists $rows_at $top]} {
+    return ""
+  }
+  foreach piece [dict get $rows_at $top] {
+    set box [$piece getBBox]
+    if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+      return $piece
+    }
+  }
+  return ""
+}
+proc find_pair {taken rows_at rows x y widths} {
+  lassign $widths lower upper
+  set wide [expr {max($lower, $upper)}]
   set best ""
   foreach row $rows {
     set box [$row getBBox]
-    set dy [expr {abs([$box yMin] - $y)}]
+    set dy [expr {abs([$box yMax] - $y)}]
     if {$best ne "" && $dy >= [lindex $best 0]} continue
     set site [[$row getSite] getWidth]
     set origin [$box xMin]
-    set start [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
-    for {set step 0} {$step < 2000} {incr step} {
+    set start [expr {$origin + (($x - $wide / 2 - $origin) / $site) * $site}]
+    for {set step 0} {$step < 4000} {incr step} {
       foreach x0 [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-        set cost [expr {$dy + abs($x0 + $width / 2 - $x)}]
+        set cost [expr {$dy + abs($x0 + $wide / 2 - $x)}]
         if {$best ne "" && $cost >= [lindex $best 0]} continue
-        if {[segment_free $taken $row $x0 [expr {$x0 + $width}]]} {
-          set best [list $cost $row $x0]
-        }
+        if {![segment_free $taken $row $x0 [expr {$x0 + $lower}]]} continue
+        set above [row_above $rows_at $row $x0 [expr {$x0 + $upper}]]
+        if {$above eq "" || ![segment_free $taken $above $x0 [expr {$x0 + $upper}]]} continue
+        set best [list $cost $row $above $x0]
       }
       if {$best ne "" && $dy + $step * $site >= [lindex $best 0]} break
     }
   }
   if {$best eq ""} {
-    error "no free row segment for spare cells near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    error "no free row segments for spare cells near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
   }
-  return [lrange $best 1 2]
+  return [lrange $best 1 3]
 }
 
 # PLACEMENT
 set index 0
 set created 0
+set spares {}
+set spare_nets {}
 foreach site $sites {
   lassign $site x y region
-  set row_height [[lindex $rows 0] getBBox]
-  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-  set offset 0
+  set widths {}
+  set contents_of {}
   foreach {variant contents} $clusters {
-    set cluster [format "spare_%s_%02d%s" $region $index $variant]
     set width 0
-    set masters {}
     foreach {role cell pins} $contents {
-      set master [$db findMaster $cell]
-      lappend masters $role $master $pins
-      incr width [$master getWidth]
+      incr width [[$db findMaster $cell] getWidth]
     }
     foreach tie {sg13g2_tielo sg13g2_tiehi} {
       incr width [[$db findMaster $tie] getWidth]
     }
-    lassign [find_segment $taken $rows $x [expr {$y + $offset}] $width] row x0
+    lappend widths $width
+  }
+  lassign [find_pair $taken $rows_at $rows $x $y $widths] lower upper x0
+  set places [list $lower $upper]
+
+  foreach {variant contents} $clusters row $places width $widths {
     take taken $row $x0 [expr {$x0 + $width}]
+    set cluster [format "spare_%s_%03d%s" $region $index $variant]
     set origin [[$row getBBox] yMin]
     set orient [$row getOrient]
+    set left $x0
 
     # Tie cells and their nets
-    set left $x0
     foreach {polarity tie pin} {lo sg13g2_tielo L_LO hi sg13g2_tiehi L_HI} {
       set inst [odb::dbInst_create $block [$db findMaster $tie] ${cluster}_tie$polarity]
       set tie_net($polarity) [odb::dbNet_create $block ${cluster}_$polarity]
@@ -254,17 +286,19 @@ foreach site $sites {
       $inst setOrient $orient
       $inst setLocation $left $origin
       $inst setPlacementStatus LOCKED
-      $inst setDoNotTouch 1
+      lappend spares $inst
+      lappend spare_nets $tie_net($polarity)
       incr left [[$inst getMaster] getWidth]
       incr created
     }
 
-    foreach {role master pins} $masters {
+    foreach {role cell pins} $contents {
+      set master [$db findMaster $cell]
       set inst [odb::dbInst_create $block $master ${cluster}_$role]
       foreach {pin polarity} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
-          error "[$master getName] has no pin $pin"
+          error "$cell has no pin $pin"
         }
         $iterm connect $tie_net($polarity)
       }
@@ -272,16 +306,21 @@ foreach site $sites {
       $inst setLocation $left $origin
       $inst setPlacementStatus LOCKED
       if {$role ne "flop"} {
-        $inst setDoNotTouch 1
+        lappend spares $inst
       }
       incr left [$master getWidth]
       incr created
     }
-    foreach polarity {lo hi} {
-      $tie_net($polarity) setDoNotTouch 1
-    }
-    set offset $row_height
   }
   incr index
+}
+
+# Supplies first, since global_connect skips dont-touch cells
+global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+foreach net $spare_nets {
+  $net setDoNotTouch 1
 }
 puts "Spare sites: [llength $sites], cells: $created"

@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
   set name [plain_name $inst]
   set master [$inst getMaster]
   if {[string match spare_* $name]} {
-    if {![regexp {^(spare_([a-z0-9]+)_(\d\d)([ab]))_(\w+)$} $name -> cluster region index variant role]
+    if {![regexp {^(spare_([a-z0-9]+)_(\d\d\d)([ab]))_(\w+)$} $name -> cluster region index variant role]
         || $region ni $regions} {
       lappend strange $name
       continue
@@ -170,11 +170,11 @@ line "CLUSTERS"
 line [format "%-22s %10s %10s %-6s %s" cluster "x (um)" "y (um)" orient cells]
 set order {}
 foreach cluster [dict keys $clusters] {
-  regexp {^spare_([a-z0-9]+)_(\d\d)([ab])$} $cluster -> region index variant
+  regexp {^spare_([a-z0-9]+)_(\d\d\d)([ab])$} $cluster -> region index variant
   lappend order [list $index$variant $cluster]
 }
 foreach cluster [lmap entry [lsort -index 0 $order] {lindex $entry 1}] {
-  regexp {^spare_([a-z0-9]+)_(\d\d)([ab])$} $cluster -> region index variant
+  regexp {^spare_([a-z0-9]+)_(\d\d\d)([ab])$} $cluster -> region index variant
   dict lappend sites [scan $index %d] [list $region $variant $cluster]
   set members [dict get $clusters $cluster]
   set table [dict get $contents $variant]
@@ -336,12 +336,12 @@ foreach cluster [lmap entry [lsort -index 0 $order] {lindex $entry 1}] {
 }
 
 # SITES
-# Site indices run from 00 without a gap, and each site holds clusters a and
+# Site indices run from 000 without a gap, and each site holds clusters a and
 # b of one region, in neighbouring rows or side by side in one row.
 set unpaired {}
 set last [tcl::mathfunc::max {*}[dict keys $sites]]
 for {set index 0} {$index <= $last} {incr index} {
-  set label [format %02d $index]
+  set label [format %03d $index]
   if {![dict exists $sites $index]} {
     lappend missing "site $label"
     continue
