@@ -982,6 +982,136 @@ check-scan-shift shifted a pattern through all four chains of the r10 netlist.
 No capture mode is constrained. Capture paths are the functional ones, which
 mode ``func`` times with ``test_mode`` low.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a later change of function can be
+made in the metal and via layers alone. Such a change starts from the final
+database of the release that it patches, which ``make signoff`` rebuilds from
+the release's commit, and keeps its cells, pins and outline.
+
+Kinds
+~~~~~
+
+A metal fix of this design most likely needs one of the changes below. Each
+takes the cells in the right-hand column, so those are the kinds that every
+site offers.
+
+=======================================  ==========================================================
+Change                                   Cells
+=======================================  ==========================================================
+a register bit with its load enable      scan flop, multiplexer in front of its D
+a comparison against a count or address  XOR or XNOR for each bit, NAND, NOR, AOI or OAI to combine
+a select between two sources             multiplexer
+a counter bit                            scan flop, XOR, NAND
+a polarity                               inverter, or XNOR where the polarity is itself a signal
+a long net buffered again                buffer or inverter at four times the base drive
+=======================================  ==========================================================
+
+The flop is ``sg13g2_sdfrbpq_1``, the design's own register, so a spare
+register times and scans like the rest. The two-input gates are
+``sg13g2_nand2_1`` and ``sg13g2_nor2_1``, and the AOI and OAI
+(``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``) also serve as a NAND or NOR with one
+input held. The drive cells are ``sg13g2_buf_4`` and ``sg13g2_inv_4``, which
+carry 83 fF at 150 ps at the slow corner, about 300 um of Metal2 or Metal3
+with a few loads.
+
+Clusters and sites
+~~~~~~~~~~~~~~~~~~
+
+Every input of a spare is tied, and Liberty's fanout limit of 8 holds on tie
+nets as on any other, so one pair of tie cells holds at most 16 inputs. The
+mix above, with one cell of each kind, has 24 inputs, so each site holds two clusters, each in one row
+with one tie cell of each polarity serving exactly eight inputs.
+
+=======  ==============================================================================  ======  ==========
+Cluster  Cells                                                                           Inputs  Area (um2)
+=======  ==============================================================================  ======  ==========
+``a``    flop, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``nand2_1``, ``buf_4``, ``inv_4``,  16      157.8
+         ``tielo``, ``tiehi``
+``b``    flop, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``nor2_1``, ``tielo``, ``tiehi``   16      121.6
+=======  ==============================================================================  ======  ==========
+
+A site therefore offers two flops and two multiplexers, and one cell of every
+other kind, in 279.4 um2.
+
+Every logic cell must have a spare of each kind within 150 um (x plus y) in
+the final database. A fix then adds at most about 150 um of Metal2 or Metal3
+to a net, 30 fF and under 0.2 ns at the slow corner for a ``_1`` driver, which
+most paths of the 7.5 ns cycle can take. ``flow/spares.tcl`` places the sites
+right after global placement, when the logic has its places and the tree and
+repair have not yet begun:
+
+* The core is cut into squares of 150 um (``SPARE_PITCH``). Every square that
+  holds at least 10 logic cells (``SPARE_MIN_CELLS``) gets a site at the median
+  of those cells.
+* While some logic cell or SRAM signal pin is farther than 125 um
+  (``SPARE_REACH``) from every site, a site is added at the farthest one. The
+  SRAM pins stand for the read buffers and diodes that are placed beside them
+  later. The 25 um below the limit is left to the length of a cluster (42 um),
+  to legalisation and to the buffers that the tree and repair add.
+* Each cluster takes the free row segment nearest its site, ``a`` in the site's
+  row and ``b`` in the next, clear of fixed cells and the blocked channels. The
+  clusters are locked there, and detailed placement moves the logic off them.
+
+A site is named after the region whose cells are the most in its square, by
+hierarchy: the three lanes, the sum tree, crossbar and issue, the accumulator
+pair, the output stage, the stream input and the bus, crossing and reset logic.
+Cells that synthesis or the flow left without a hierarchical name are counted
+in the distances but not in the naming. The sites by region on run REGION_RUN:
+
+REGION_TABLE
+
+Pins
+~~~~
+
+* Inputs are tied, the ``lo`` and ``hi`` nets of each cluster eight pins each,
+  so that no spare pin switches and none needs a wire cut before it is used.
+* Outputs are left unconnected. A fix connects an output to its new loads and
+  moves each input from its tie net to its driver.
+* The flop's clock is tied low, so it adds nothing to the tree or its power.
+  Every leaf of the register tree already drives up to eight clock pins, so a
+  fix clocks a spare flop from a leaf net with fewer than eight, or from the
+  cluster's ``sg13g2_buf_4`` hung on the leaf's driving net.
+* ``RESET_B`` is tied low, so the flop is held in reset and its output is a
+  known 0 rather than its power-up state. A fix moves it to the reset net of
+  its domain.
+* ``SCE`` is tied low and ``SCD`` high. Spare flops are not stitched into the
+  scan chains, because an unclocked flop would stop a chain. A fix that puts a
+  spare flop to use leaves it out of the chains as well, unless it also
+  restitches the chain in the metal, and the scan check counts it apart.
+
+Every spare except the flops, and both tie nets of each cluster, are
+dont-touch, so repair never resizes, buffers or removes them. The flops are
+left free because the tree builder stops on a dont-touch flop (ODB-0370). Since
+their clocks are tied, no timing path reaches them, and neither the tree
+builder nor timing repair has reason to change them. ``make spares-report``
+reads the final database and fails if any spare is missing, resized, moved off
+its cluster or connected to anything but its tie nets. Its listing of the
+clusters, kinds and distances is committed as ``views/howrah_pci_spares.rpt``,
+the list that a metal fix starts from.
+
+Tie cells
+~~~~~~~~~
+
+Synthesis maps every constant pin to a tie cell of its own. Release 1.3 held
+4,255 of them, 30,880 um2, and 3,077 held the reset pin of a register without
+reset, since every flop of the kit has one. Nothing in the kit asks for a tie
+cell per pin. Its tie cells have no timing arc and drive a constant through a
+single transistor, and the only limit that binds them is Liberty's fanout of
+8. The flow gives one tie per pin only because that is what its tie repair
+does by default. We share them:
+
+* One tie cell drives at most 8 pins (``TIE_FANOUT``), within one square of
+  40 um (``TIE_SQUARE``), so that no tie net runs farther than the nearest
+  rows and none crosses a region.
+* ``flow/tie_share.tcl`` groups the pins of each polarity by square after
+  global placement, keeps one tie cell for each group at its median and
+  deletes the rest. The spares' tie cells follow the same rule.
+
+On run TIE_RUN this left TIE_KEPT tie cells for the logic, and the row sites
+that the others held went to the decap.
+
 Repair and ECO margins
 ----------------------
 

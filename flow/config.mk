@@ -101,6 +101,10 @@ export CLOCK_TRIM_BUFFER = sg13g2_buf_4
 # 43 fF at 150 ps.
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_LEAF_LOAD = 38
+
+# A clock gate farther than this from the one buffer that it drives, in um,
+# is moved beside that buffer once the tree is built.
+export CLOCK_GATE_REACH = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TRIM_BUFFER) $(CLOCK_TREE_BUFFER)} \
   -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_TREE_BUFFER) \
@@ -132,10 +136,6 @@ export FLOW_SDC = $(CONSTRAINTS_DIR)/flow.sdc
 # ns at the slow corner. A target of 0.22 ns routed to 0.303 ns on r06,
 # against 0.3 ns allowed.
 export CLOCK_SKEW_TARGET = 0.18
-
-# Register spread that the trim on the global routes aims at, in ns at the
-# slow corner (flow/route_repair.tcl).
-export GRT_SKEW_TARGET = 0.20
 
 # SRAM clock pins lead the registers' mean arrival by this much at the slow
 # corner, in ns, which gives the read data room and eases SRAM input hold.

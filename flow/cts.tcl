@@ -68,6 +68,35 @@ foreach net [$block getNets] {
 }
 puts "Clock fanout split buffers: $split"
 
+# CLOCK GATES BESIDE THEIR SUBTREES
+# The placer puts each clock gate beside its enable logic, and the tree builder
+# roots the gate's subtree amid its registers, up to 650 um away. The gate's
+# own output then drove that wire at 580 ps of slew (release 1.3). A gate
+# farther than CLOCK_GATE_REACH from the one buffer that it drives is moved
+# beside it, so that the tree's buffer above drives the distance instead.
+# The subtree then arrives earlier, and the subtree trim below delays the
+# gate as a whole where it must.
+set reach [ord::microns_to_dbu $::env(CLOCK_GATE_REACH)]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] eq "NULL"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [$pin getInst]
+    }
+  }
+  if {[llength $loads] != 1} continue
+  lassign [$inst getLocation] x y
+  lassign [[lindex $loads 0] getLocation] load_x load_y
+  if {abs($x - $load_x) + abs($y - $load_y) <= $reach} continue
+  $inst setLocation $load_x $load_y
+  incr gates_moved
+}
+puts "Clock gates moved beside their subtrees: $gates_moved"
+
 # LEAF SPAN AND DRIVE
 # A leaf is sized in the specification (Clock trees) for eight registers and
 # about 100 um of wire. The tree builder also leaves leaves whose registers
@@ -111,43 +140,45 @@ proc cut_by_span {points span} {
 set span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
 set leaf_cut 0
 set leaf_parts 0
+set leaf_left 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
   set sinks [register_sinks $net]
   if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $span} continue
   set parts [cut_by_span $sinks $span]
 
-  # A leaf buffer is cloned for each further part while its input net has
-  # room under the fanout limit, so that the registers keep their depth.
-  # Otherwise each part gets a trim buffer below the leaf.
+  # The leaf buffer is cloned for each further part, so that the registers
+  # keep their depth, where its input net has room under the fanout limit.
+  # A buffer below the leaf would make its registers the latest of the block
+  # and the trim then delays most of the others (506 trims on trial x4
+  # against 153).
   set driver [[$net getFirstOutput] getInst]
   set input [$driver findITerm A]
-  set clone 0
-  if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-    set parent_loads 0
-    foreach pin [[$input getNet] getITerms] {
-      if {[$pin isInputSignal]} {
-        incr parent_loads
-      }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    incr leaf_left
+    continue
+  }
+  set parent_loads 0
+  foreach pin [[$input getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      incr parent_loads
     }
-    set clone [expr {$parent_loads + [llength $parts] - 1 <= 8}]
+  }
+  if {$parent_loads + [llength $parts] - 1 > 8} {
+    incr leaf_left
+    continue
   }
   set first 1
   foreach part $parts {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
-    if {$clone && $first} {
+    if {$first} {
       $driver setLocation $x $y
       set first 0
       continue
     }
-    if {$clone} {
-      set buffer [place_cell [[$driver getMaster] getName] clk_leaf_part_$leaf_parts $x $y]
-      [$buffer findITerm A] connect [$input getNet]
-    } else {
-      set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_leaf_part_$leaf_parts $x $y]
-      [$buffer findITerm A] connect $net
-    }
+    set buffer [place_cell [[$driver getMaster] getName] clk_leaf_part_$leaf_parts $x $y]
+    [$buffer findITerm A] connect [$input getNet]
     set branch [clock_net clk_leaf_part_net_$leaf_parts]
     foreach sink $part {
       [lindex $sink 2] disconnect
@@ -158,7 +189,7 @@ foreach net [$block getNets] {
   }
   incr leaf_cut
 }
-puts "Clock leaves cut by span: $leaf_cut, into $leaf_parts parts"
+puts "Clock leaves cut by span: $leaf_cut, with $leaf_parts cloned buffers; $leaf_left left whole for want of fanout above"
 
 # Pins at 2.75 fF and wire at the slow corner's 0.19 fF/um, over 1.2 times
 # the half perimeter of the registers and their buffer

@@ -69,9 +69,13 @@ proc read_parasitics {} {
     }
     item [expr {$partial == 0}] "parasitics: $partial drivers partially annotated by [file tail $spef] (0)"
   } else {
+    # Clock nets get estimates only once clocks are propagated.
+    if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+      set_propagated_clock [all_clocks]
+    }
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
-    note "parasitics estimated from placement"
+    note "parasitics estimated from placement at the platform's RC, which puts clock insertion about 0.3 ns above the extraction (runs/r09_correlation.rst)"
   }
 }
 

@@ -36,7 +36,7 @@ SRAM_FILES = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 OWN_CHECKS = check-stages check-fanout check-latency check-scan-shift check-four-state check-clock-skew \
-  check-cdc-hold check-port-boundary spares-report
+  check-cdc-hold check-port-boundary spares-report clock-nets
 
 .PHONY: check-own $(OWN_CHECKS)
 

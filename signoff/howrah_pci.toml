@@ -78,6 +78,10 @@ built = "build/views/howrah_pci_slow.lib"
 committed = "views/howrah_pci_fast.lib"
 built = "build/views/howrah_pci_fast.lib"
 
+[[rebuilt]]
+committed = "views/howrah_pci_spares.rpt"
+built = "build/views/howrah_pci_spares.rpt"
+
 # POWER
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1
 # straps. The chip grid is taken to run horizontal VDD and VSS straps in pairs
@@ -262,3 +266,21 @@ command = "make power-breakdown"
 says = "pins have no activity from"
 needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb", "build/power/signoff/activity.tcl", "build/power/signoff/typ_1p20V_25C.spef", "build/power/signoff/instances.tsv", "build/power/signoff/report.json"]
 release = true
+
+# One spare NAND is upsized in a copy of the final database, as if repair had
+# taken it for a logic cell.
+[[fault]]
+name = "resized_spare"
+build = "ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb openroad -no_init -exit tests/faults/resized_spare.tcl"
+command = "make spares-report"
+says = "FAIL  1 spare cells resized"
+needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb"]
+
+# One register leaf of clk_core is driven by sg13g2_buf_1 in a copy of the
+# final database, over sign-off's extraction of the clean one.
+[[fault]]
+name = "weak_clock_leaf"
+build = "ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb openroad -no_init -exit tests/faults/weak_clock_leaf.tcl"
+command = "make clock-nets"
+says = "sg13g2_buf_1, 8 sinks"
+needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb", "build/signoff/final/parasitics/slow_1p08V_125C.spef", "build/signoff/final/parasitics/typ_1p20V_25C.spef"]
