@@ -5,7 +5,6 @@ source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 # pair, which the full router resolves in its extra iterations but the
 # incremental one, after the repair, does not (GRT-0116). The flow's own
 # repair is therefore skipped, and the design is routed again in full here.
-
 estimate_parasitics -global_routing
 repair_design_helper
 ::repair_timing_without_chains -placement {
