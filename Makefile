@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 MODES = func shift flow
 
-.PHONY: synth floorplan place cts route finish global-place global-route ci-flow ci \
+.PHONY: synth floorplan place cts route finish global-place global-route ci-flow ci frozen-start \
         check-floorplan check-constraints clean-flow flow $(ECO_ROUNDS) signoff signoff-run views picture final-parasitics release
 
 # FLOW STAGES
@@ -144,6 +144,22 @@ signoff:
 # may be open, and the slow faults marked release in the configuration run too.
 release:
 	signoff run -j $(NUM_CORES) signoff/howrah_pci.toml --release --out build/signoff/release
+
+# FROZEN START
+# A metal-only change starts from the final database of the release that it
+# patches. That database is rebuilt from the release's commit in a worktree
+# under build/start, with its own build folder, and copied to build/start.odb,
+# the start that sign-off's [frozen] section names.
+START_COMMIT ?=
+frozen-start:
+	@[ -n "$(START_COMMIT)" ] || { echo "frozen-start: give START_COMMIT, the commit of the release to patch"; exit 1; }
+	rm -rf build/start build/start.odb
+	git worktree prune
+	git worktree add --detach build/start/tree $(START_COMMIT)
+	mkdir -p build/start/build
+	ln -s ../build build/start/tree/build
+	$(MAKE) --no-print-directory -C build/start/tree flow NUM_CORES=$(NUM_CORES)
+	cp build/start/build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb build/start.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
