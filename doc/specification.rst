@@ -1024,13 +1024,14 @@ nets as on any other, so one pair of tie cells holds at most 16 inputs. The
 mix above, with one cell of each kind, has 24 inputs, so each site holds two clusters, each in one row
 with one tie cell of each polarity serving exactly eight inputs.
 
-=======  ==============================================================================  ======  ==========
-Cluster  Cells                                                                           Inputs  Area (um2)
-=======  ==============================================================================  ======  ==========
-``a``    flop, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``nand2_1``, ``buf_4``, ``inv_4``,  16      157.8
+=======  ============================================================  ======  ==========
+Cluster  Cells                                                         Inputs  Area (um2)
+=======  ============================================================  ======  ==========
+``a``    flop, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``nand2_1``,       16      157.8
+         ``buf_4``, ``inv_4``, ``tielo``, ``tiehi``
+``b``    flop, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``nor2_1``,       16      121.6
          ``tielo``, ``tiehi``
-``b``    flop, ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``nor2_1``, ``tielo``, ``tiehi``   16      121.6
-=======  ==============================================================================  ======  ==========
+=======  ============================================================  ======  ==========
 
 A site therefore offers two flops and two multiplexers, and one cell of every
 other kind, in 279.4 um2.
@@ -1058,9 +1059,24 @@ A site is named after the region whose cells are the most in its square, by
 hierarchy: the three lanes, the sum tree, crossbar and issue, the accumulator
 pair, the output stage, the stream input and the bus, crossing and reset logic.
 Cells that synthesis or the flow left without a hierarchical name are counted
-in the distances but not in the naming. The sites by region on run REGION_RUN:
+in the distances but not in the naming. Sites added for a far cell take that
+cell's region, and those added for an SRAM pin count as unnamed. The final
+database of run RUN_FINAL holds 116 sites, 1,856 cells and 32,413 um2 (5.3%
+of the logic's cell area):
 
-REGION_TABLE
+=====================================  =============
+Region                                 Sites
+=====================================  =============
+lanes 0, 1 and 2                       15, 13 and 14
+sum tree                               2
+crossbar and issue                     9
+accumulator pair                       1
+output stage                           25
+stream input                           2
+bus, crossing and reset                2
+no hierarchical name in the majority   33
+total                                  116
+=====================================  =============
 
 Pins
 ~~~~
@@ -1109,8 +1125,9 @@ does by default. We share them:
   global placement, keeps one tie cell for each group at its median and
   deletes the rest. The spares' tie cells follow the same rule.
 
-On run TIE_RUN this left TIE_KEPT tie cells for the logic, and the row sites
-that the others held went to the decap.
+The synthesised netlist of this release has 4,195 constant pins. After the
+sharing, 846 tie cells hold them (114 low, 732 high), and the 3,349 deleted
+cells (24,305 um2) leave their row sites to the decap.
 
 Repair and ECO margins
 ----------------------

@@ -94,13 +94,14 @@ export CLOCK_TREE_BUFFER = sg13g2_buf_8
 export CLOCK_ROOT_BUFFER = sg13g2_buf_8
 export CLOCK_TRIM_BUFFER = sg13g2_buf_4
 
-# A leaf whose registers span more than CLOCK_LEAF_SPAN um (half perimeter) is
-# cut into parts that fit, each behind a trim buffer, and a leaf buffer whose
-# estimated load exceeds CLOCK_LEAF_LOAD fF at the slow corner becomes a trim
-# buffer. The specification (Clock trees) derives both from the leaf buffer's
-# 43 fF at 150 ps.
+# A leaf buffer farther than half CLOCK_LEAF_SPAN um from the middle of its
+# registers is moved there, and a leaf whose registers span more than that
+# (half perimeter) is cut into parts that fit, each behind a clone of the
+# leaf buffer. Each tree buffer then gets the smallest cell whose load at
+# 150 ps, in fF at the slow corner, carries its estimated load. The
+# specification (Clock trees) derives both.
 export CLOCK_LEAF_SPAN = 120
-export CLOCK_LEAF_LOAD = 38
+export CLOCK_DRIVE_LOADS = sg13g2_buf_2 43 sg13g2_buf_4 83 sg13g2_buf_8 171 sg13g2_buf_16 340
 
 # A clock gate farther than this from the one buffer that it drives, in um,
 # is moved beside that buffer once the tree is built.
@@ -183,5 +184,10 @@ export ECO_HOLD_MARGIN = 0.08
 # extracted wires. The register tree spread from 0.204 ns at the tree's stage
 # to 0.315 ns routed (r22), against 0.3 ns allowed.
 export ECO_SKEW_TARGET = 0.27
+
+# A clock buffer whose net reaches a sink at more than this slew on the
+# extracted wires, in ns at the slow corner, is upsized one step by the ECO.
+# The specification sizes every clock net for 150 ps there.
+export ECO_CLOCK_SLEW = 0.145
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 30

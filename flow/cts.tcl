@@ -97,19 +97,20 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates moved beside their subtrees: $gates_moved"
 
-# LEAF SPAN AND DRIVE
+# LEAF PLACE, SPAN AND DRIVE
 # A leaf is sized in the specification (Clock trees) for eight registers and
-# about 100 um of wire. The tree builder also leaves leaves whose registers
-# lie far apart (five registers of the output stage over 550 um, 140 ps of
-# slew at typical on release 1.3). Registers of a leaf wider than
-# CLOCK_LEAF_SPAN are cut in halves along the longer side until each part
-# fits, and each part gets a buffer of its own amid its registers. A leaf
-# buffer whose registers and wire exceed what the derivation gives it is
-# then upsized to the trim buffer.
+# about 100 um of wire. The tree builder also leaves leaf buffers at a branch
+# point up to 400 um from their registers, and leaves whose registers lie far
+# apart (five registers of the output stage over 550 um, 140 ps of slew at
+# typical on release 1.3). Each leaf buffer farther than half CLOCK_LEAF_SPAN
+# from the middle of its registers is moved there, with the dummy loads that
+# the tree builder hung on its net. Registers of a leaf wider than
+# CLOCK_LEAF_SPAN are then cut in halves along the longer side until each
+# part fits.
 proc register_sinks {net} {
   set sinks {}
   foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
+    if {![$pin isInputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
     if {[[$pin getMTerm] getName] ne "CLK" || [[$pin getInst] findITerm SCD] eq "NULL"} {
       return {}
     }
@@ -117,11 +118,25 @@ proc register_sinks {net} {
   }
   return $sinks
 }
+proc dummy_loads {net} {
+  set dummies {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match clkload* [[$pin getInst] getName]]} {
+      lappend dummies $pin
+    }
+  }
+  return $dummies
+}
 proc half_perimeter {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc middle {points} {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  return [list $x $y]
 }
 proc cut_by_span {points span} {
   if {[llength $points] < 2 || [half_perimeter $points] <= $span} {
@@ -136,30 +151,51 @@ proc cut_by_span {points span} {
   return [concat [cut_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
     [cut_by_span [lrange $sorted $half end] $span]]
 }
+proc move_leaf {driver net x y} {
+  $driver setLocation $x $y
+  foreach pin [dummy_loads $net] {
+    [$pin getInst] setLocation $x $y
+  }
+}
 
-set span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
+set leaf_span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {[$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} continue
+  set sinks [register_sinks $net]
+  if {[llength $sinks] > 0} {
+    lappend leaves [list $net $driver $sinks]
+  }
+}
+
+set leaf_moved 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  lassign [middle $sinks] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_span / 2} continue
+  move_leaf $driver $net $x $y
+  incr leaf_moved
+}
+puts "Clock leaf buffers moved amid their registers: $leaf_moved"
+
+# The leaf buffer is cloned for each further part, so that the registers
+# keep their depth, where its input net has room under the fanout limit.
+# A buffer below the leaf would make its registers the latest of the block
+# and the trim then delays most of the others (506 trims on trial x4
+# against 153).
 set leaf_cut 0
 set leaf_parts 0
 set leaf_left 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  set sinks [register_sinks $net]
-  if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $span} continue
-  set parts [cut_by_span $sinks $span]
-
-  # The leaf buffer is cloned for each further part, so that the registers
-  # keep their depth, where its input net has room under the fanout limit.
-  # A buffer below the leaf would make its registers the latest of the block
-  # and the trim then delays most of the others (506 trims on trial x4
-  # against 153).
-  set driver [[$net getFirstOutput] getInst]
-  set input [$driver findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    incr leaf_left
-    continue
-  }
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $leaf_span} continue
+  set parts [cut_by_span $sinks $leaf_span]
+  set input [[$driver findITerm A] getNet]
   set parent_loads 0
-  foreach pin [[$input getNet] getITerms] {
+  foreach pin [$input getITerms] {
     if {[$pin isInputSignal]} {
       incr parent_loads
     }
@@ -170,15 +206,14 @@ foreach net [$block getNets] {
   }
   set first 1
   foreach part $parts {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 0}]] / [llength $part]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    lassign [middle $part] x y
     if {$first} {
-      $driver setLocation $x $y
+      move_leaf $driver $net $x $y
       set first 0
       continue
     }
     set buffer [place_cell [[$driver getMaster] getName] clk_leaf_part_$leaf_parts $x $y]
-    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm A] connect $input
     set branch [clock_net clk_leaf_part_net_$leaf_parts]
     foreach sink $part {
       [lindex $sink 2] disconnect
@@ -191,23 +226,51 @@ foreach net [$block getNets] {
 }
 puts "Clock leaves cut by span: $leaf_cut, with $leaf_parts cloned buffers; $leaf_left left whole for want of fanout above"
 
-# Pins at 2.75 fF and wire at the slow corner's 0.19 fF/um, over 1.2 times
-# the half perimeter of the registers and their buffer
+# CLOCK DRIVE
+# Every buffer of the tree drives its loads' pins at the slow corner's
+# Liberty capacitance and its wire at 0.19 fF/um over 1.2 times the half
+# perimeter of the net. Where that exceeds what CLOCK_DRIVE_LOADS gives the
+# buffer, it is upsized to the smallest that carries it. Moved clock gates
+# and leaf buffers leave such nets behind: a leaf buffer drove 134 fF to
+# three clock gates at 468 ps on trial t1.
+proc pin_capacitance {pin} {
+  set values {}
+  foreach lib_pin [get_lib_pins */[[[$pin getInst] getMaster] getName]/[[$pin getMTerm] getName]] {
+    lappend values [get_property $lib_pin capacitance]
+  }
+  return [expr {1000.0 * [tcl::mathfunc::max {*}$values]}]
+}
 set upsized 0
-set trim_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_BUFFER)]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $::env(CLOCK_LEAF_BUFFER)} continue
-  set sinks [register_sinks $net]
-  if {[llength $sinks] == 0} continue
-  set points [concat $sinks [list [lrange [$driver getAvgXY] 1 2]]]
-  set load [expr {2.75 * [llength $sinks] + 0.19 * 1.2 * [ord::dbu_to_microns [half_perimeter $points]]}]
-  if {$load <= $::env(CLOCK_LEAF_LOAD)} continue
-  [$driver getInst] swapMaster $trim_master
+  if {$driver eq "NULL" || ![dict exists $::env(CLOCK_DRIVE_LOADS) [[[$driver getInst] getMaster] getName]]} continue
+  if {[[$driver getInst] getPlacementStatus] ne "PLACED"} continue
+  set points [list [lrange [$driver getAvgXY] 1 2]]
+  set load 0.0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    lappend points [lrange [$pin getAvgXY] 1 2]
+    set load [expr {$load + [pin_capacitance $pin]}]
+  }
+  if {[llength $points] < 2} continue
+  set load [expr {$load + 0.19 * 1.2 * [ord::dbu_to_microns [half_perimeter $points]]}]
+  set current [[[$driver getInst] getMaster] getName]
+  set chosen ""
+  dict for {cell capacity} $::env(CLOCK_DRIVE_LOADS) {
+    if {$chosen eq "" && $load <= $capacity} {
+      set chosen $cell
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen [lindex [dict keys $::env(CLOCK_DRIVE_LOADS)] end]
+  }
+  set order [dict keys $::env(CLOCK_DRIVE_LOADS)]
+  if {[lsearch $order $chosen] <= [lsearch $order $current]} continue
+  [$driver getInst] swapMaster [[ord::get_db] findMaster $chosen]
   incr upsized
 }
-puts "Clock leaf buffers upsized for their load: $upsized"
+puts "Clock buffers upsized for their load: $upsized"
 estimate_parasitics -placement
 
 # SRAM CLOCK BRANCH
@@ -380,20 +443,23 @@ for {set pass 0} {$pass < 4} {incr pass} {
   dict for {net time} $leaf_arrival {
     if {$time >= $floor || $time + $trim_delay > $latest || [$net getFirstOutput] eq "NULL"} continue
     # The buffer goes to the middle of its registers, since a leaf net can
-    # run a long way from its driver (one ran 300 um on r06).
-    set sinks [dict get $leaf_sinks $net]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 1}]] / [llength $sinks]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [$sink getAvgXY] 2}]] / [llength $sinks]}]
-    set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_core_trim_$trimmed $x $y]
-    set leaf [clock_net clk_core_trim_net_$trimmed]
-    foreach sink [dict get $leaf_sinks $net] {
-      $sink disconnect
-      $sink connect $leaf
+    # run a long way from its driver (one ran 300 um on r06). A leaf wider
+    # than CLOCK_LEAF_SPAN that had no room to be cut gets a buffer for each
+    # part instead.
+    set points [lmap sink [dict get $leaf_sinks $net] {list {*}[lrange [$sink getAvgXY] 1 2] $sink}]
+    foreach part [cut_by_span $points $leaf_span] {
+      lassign [middle $part] x y
+      set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_core_trim_$trimmed $x $y]
+      set leaf [clock_net clk_core_trim_net_$trimmed]
+      foreach point $part {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $leaf
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf
+      dict set trims $leaf $time
+      incr trimmed
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    dict set trims $leaf $time
-    incr trimmed
     incr added
   }
   estimate_parasitics -placement

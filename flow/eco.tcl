@@ -53,8 +53,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 
 # A pass repairs only a block that misses: negative slack at some corner, or
 # a slew, capacitance or fanout limit broken. The margins below then apply to
 # what it repairs, and a block that meets every limit is left as it is.
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+# Antenna diodes don't count towards the fanout limit, as at sign-off: a long
+# clock net carried four diodes and five buffers on trial t1, and the pass
+# then repaired a block that met every limit.
+set fanout_misses 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    puts "ECO pass $pass: [$net getName] drives $loads loads"
+    incr fanout_misses
+  }
+}
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout_misses}]
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
@@ -99,6 +115,37 @@ if {$latest - $earliest > $::env(ECO_SKEW_TARGET)} {
 }
 puts [format "ECO pass %d: register skew %.3f ns at %s, %d leaves to trim" $pass [expr {$latest - $earliest}] $corner [llength $skew_trims]]
 incr misses [llength $skew_trims]
+
+# CLOCK NET DRIVE
+# The specification sizes every clock net for 150 ps at the slow corner. Nets
+# that detour round the accumulator pair route at up to twice the length that
+# the tree step estimated (release 1.3), so a tree buffer whose net reaches a
+# sink at more than ECO_CLOCK_SLEW on the extracted wires is upsized one step.
+set drive_steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_upsizes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getPlacementStatus] ne "PLACED"} continue
+  set step [lsearch $drive_steps [[[$driver getInst] getMaster] getName]]
+  if {$step < 0 || $step == [llength $drive_steps] - 1} continue
+  set worst 0.0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set slew [get_property [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max]
+    if {$slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst * 1e9 > $::env(ECO_CLOCK_SLEW)} {
+    lappend clock_upsizes [list [[$driver getInst] getName] [lindex $drive_steps [expr {$step + 1}]] [expr {$worst * 1e12}]]
+  }
+}
+set clock_upsizes [lsort -index 0 $clock_upsizes]
+foreach entry $clock_upsizes {
+  puts [format "ECO pass %d: clock buffer %s to %s, sink slew %.1f ps" $pass {*}$entry]
+}
+incr misses [llength $clock_upsizes]
 
 # STATE BEFORE THE REPAIR
 # Each net's pins with their cells' masters and places, so that only the nets
@@ -152,6 +199,12 @@ if {$misses > 0} {
     incr added
   }
   puts "ECO pass $pass: hold delay cells at single pins: $added"
+
+  # CLOCK DRIVE
+  foreach entry $clock_upsizes {
+    lassign $entry name cell
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+  }
 
   # SKEW TRIM
   set trimmed 0
