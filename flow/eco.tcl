@@ -137,8 +137,8 @@ foreach net [$block getNets] {
       set worst $slew
     }
   }
-  if {$worst * 1e9 > $::env(ECO_CLOCK_SLEW)} {
-    lappend clock_upsizes [list [[$driver getInst] getName] [lindex $drive_steps [expr {$step + 1}]] [expr {$worst * 1e12}]]
+  if {$worst > $::env(ECO_CLOCK_SLEW)} {
+    lappend clock_upsizes [list [[$driver getInst] getName] [lindex $drive_steps [expr {$step + 1}]] [expr {$worst * 1e3}]]
   }
 }
 set clock_upsizes [lsort -index 0 $clock_upsizes]
