@@ -68,6 +68,17 @@ unit phasor of two signed 12-bit values.
    -2047 to 2047.
 7. Unfold. The phasor is ``(si ? -c : c, sq ? -s : s)``.
 
+Each pipeline stage of a lane steers its shifted operands through conditional
+inverters that synthesis keeps apart, so that each direction copy drives a
+known slice of them (Stage balance and fanout). Operand bits that are
+constant in the RTL bypass the inverters: the zero extension of ``x >> i`` in
+vectoring, and the bits of rotation stage 1 that both directions of stage 0
+leave equal. Bit 17 of vectoring stage 0's ``x`` is always 0 as well, since
+``x0 + y0 + |y0 - x0| / 2`` stays below 2\ :sup:`17`, but only synthesis finds
+that, so three ``sg13g2_xor2_1`` (one a lane) stay as buffers of a direction
+bit. Narrowing the register removes them, but the stage's adder then maps to
+324 more cells.
+
 Pixel sums
 ~~~~~~~~~~
 

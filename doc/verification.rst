@@ -165,6 +165,10 @@ spares-report         every spare cluster complete, on its own    one spare nand
                       ties and locked in one row segment; every   sg13g2_nand2_2 in the final
                       logic cell within 150 um of a spare of      database
                       each kind
+clock-nets            every clock pin of both trees within 150    one register leaf of clk_core
+                      ps at the slow corner and 120 ps at         driven by sg13g2_buf_1
+                      typical (sign-off's extraction); nets
+                      above the leaves listed against it
 ====================  ==========================================  ==============================
 
 The port boundary check reads the final database and sign-off's slow
@@ -258,10 +262,31 @@ kind's count and area and the farthest logic cell of each region from each
 kind, goes to ``build/checks/spares/spares.rpt``, which ``make views`` copies
 to ``howrah_pci_spares.rpt``. Its planted fault
 (``tests/faults/resized_spare.tcl``) swaps the first spare nand by name for
-``sg13g2_nand2_2``. On a copy of the global placement database of build x1 it
+``sg13g2_nand2_2``. On a copy of the global placement database of trial x1 it
 failed the check with ``FAIL  1 spare cells resized: spare_bus_52a_nand is
 sg13g2_nand2_2, not sg13g2_nand2_1``, and the wider cell also pushed the
 cluster off its segment.
+
+``make clock-nets`` (part of ``make check-own``) walks both clock trees from
+their ports in an OpenROAD session for each of the slow and typical corners,
+with sign-off's extraction of the final database, and lists every net by its
+level: driver, sinks, wire and pin capacitance and the worst slew at a sink.
+A net fails when a clock pin that it drives (a register, an SRAM or a dummy
+load of the tree builder) sees more than 150 ps at the slow corner, for which
+the specification (Clock trees) sizes every clock net, or 120 ps at typical.
+A net that drives only buffers and clock gates is not held to it, and gets a
+note line when its own slew is over. Each
+corner also gets a line for each level and a table of all nets
+(``build/checks/clock-nets/CORNER/clock_nets.tsv``) with the routed length by
+layer. A missing database or extraction, a partly annotated extraction, a
+database without a tree and a sink without a slew fail too. Its planted fault
+(``tests/faults/weak_clock_leaf.tcl``) drives the first full register leaf by
+name with ``sg13g2_buf_1``. On release 1.3's final database (r28) with
+r28's extraction, that leaf went from ``pass ... (sg13g2_buf_2, 8 sinks):
+wire 12.3 fF, pins 22.3 fF, total 34.6 fF, slew 123.5 ps (150)`` to ``FAIL
+... (sg13g2_buf_1, 8 sinks): ... slew 227.0 ps (150)`` at the slow corner,
+and from 80.2 to 147.5 ps at typical. The clean r28 database itself failed
+100 of 2,396 items (runs/r29_release_1_4_trials.rst).
 
 The other own checks count the spares apart by their name prefix
 (``spare_``). The floorplan check requires every design scan flop on a chain
@@ -300,6 +325,22 @@ registers, now holds its last written beat where it used to load every
 cycle, which no memory port can see. The locked testbench, sign-off's
 equivalence, gate-level and rtl checks, and the latency and four-state
 checks pass on it (runs r20, r24 and r25).
+
+Release 1.4 made one more (commit b3dc583), from a reading of release 1.3's
+final netlist: 69 ``sg13g2_xor2_1`` in the lanes' kept conditional inverters
+had one input on a tie cell, because constant operand bits were steered
+through them. The constant bits of rotation stage 1 are now inverted outside
+the kept inverters, and the top bit of each vectoring stage's steered operand
+is the direction copy itself, so synthesis folds them into the adders. That
+removed 66 of the 69 and 537 cells in the synthesised netlist (34,451 to
+33,914, tie cells left out), the worst direction copy still drives 12 loads,
+an equivalence proof of the old and new lane in Yosys closed all 4,041
+points, and the locked testbench and the model check pass. The remaining
+three, one per lane, steer bit 17 of vectoring stage 0's x, which only
+synthesis finds constant. Narrowing that register in the RTL, with an
+induction proof of its bound, removed them too, but ABC then mapped the
+stage's adder differently and the netlist grew by 324 cells, so they stay
+(the specification, Sample normalization).
 
 The outline that joins the limits at the freeze follows from the floorplan
 database of r08, the clean build of the frozen RTL:

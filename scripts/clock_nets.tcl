@@ -186,8 +186,15 @@ foreach row [lsort -index 2 [lsort -integer -index 1 [lsort -index 0 $rows]]] {
   set by_layer [lmap layer $layers {format %.1f [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0}]}]
   puts $table [join [concat [list $clock $level $net $driver $sinks $endpoints [format %.2f $wire] [format %.2f $pins] \
     [format %.2f $total] [format %.1f $slew] $allowance $pin [format %.1f $endpoint_slew] [format %.1f $half_perimeter] [format %.1f $routed]] $by_layer] \t]
-  item [expr {$slew <= $allowance}] [format "%s %s level %d %s (%s, %d sinks): wire %.1f fF, pins %.1f fF, total %.1f fF, slew %.1f ps (%s)" \
-    $corner $clock $level $net $driver $sinks $wire $pins $total $slew $allowance]
+  # Clock pins are held to the limit. A net that drives only buffers and
+  # gates is listed against it, since its own slew reaches no register.
+  set line [format "%s %s level %d %s (%s, %d sinks): wire %.1f fF, pins %.1f fF, total %.1f fF, slew %.1f ps" \
+    $corner $clock $level $net $driver $sinks $wire $pins $total $slew]
+  if {$endpoints > 0} {
+    item [expr {$endpoint_slew <= $allowance}] [format "%s, at clock pins %.1f ps (%s)" $line $endpoint_slew $allowance]
+  } elseif {$slew > $allowance} {
+    note [format "%s (%s), above the limit, no clock pin" $line $allowance]
+  }
 }
 close $table
 
