@@ -499,15 +499,38 @@ The tree is now sized from the loads it drives, as follows.
   edge 846 um up and the farthest registers sit 1.9 mm east of it, so the
   tree builder adds buffers along them by its own characterization of the
   three cells. A gated register sees its clock gate as one more level.
+* Leaves. The tree builder left some leaf buffers at a branch point up to
+  400 um from their registers, and clustered some registers far apart (five
+  registers of the output stage over 550 um, 139.9 ps at the typical corner
+  on release 1.3). Each leaf buffer farther than 60 um from the middle of its
+  registers is moved there, with the dummy loads that the tree builder hung on
+  its net. A leaf whose registers span more than 120 um (``CLOCK_LEAF_SPAN``,
+  half perimeter) is cut in halves along its longer side until every part
+  fits, and each further part gets a clone of the leaf buffer on the same
+  input net, so the registers keep their depth. Where that net has no room
+  under the fanout limit, the leaf is cut when it is trimmed, with a trim
+  buffer for each part. A buffer below the leaf for each part made those
+  registers the latest of the block, and the trim then delayed 506 leaves
+  (trial x4 in runs/r29_release_1_4_trials.rst).
+* Drive. Each buffer of the tree then gets the smallest of ``sg13g2_buf_2``,
+  ``_4``, ``_8`` and ``_16`` whose load at 150 ps (43.1, 82.8, 171.3 and 340.1
+  fF at the slow corner) carries its pins at their Liberty capacitance and
+  0.19 fF/um of wire over 1.2 times its net's half perimeter
+  (``CLOCK_DRIVE_LOADS``). The step only upsizes. Nets above the leaves that
+  run round the accumulator pair route at up to 2.5 times their half
+  perimeter, more than any estimate at the tree step sees, so the ECO upsizes
+  by one step each tree buffer whose net reaches a sink at more than 145 ps on
+  the extracted wires (``ECO_CLOCK_SLEW``).
 * Trim. Each clock gate's subtree is built apart, and the subtrees and the
   ungated registers reach their leaves at different depths. ``flow/cts.tcl``
   first delays, as a whole, each clock gate whose registers all arrive more
   than ``CLOCK_SKEW_TARGET`` (0.18 ns) ahead of the latest register, by a
   delay cell in front of the gate. Then each leaf whose registers all arrive
   that early gets an ``sg13g2_buf_4`` of its own amid its registers, unless
-  that would take it past the latest register. The target is below the 0.3 ns
-  budget, since the spread grows once the block is routed (0.192 ns at the
-  tree and 0.272 ns routed on release 1.2).
+  that would take it past the latest register. A leaf wider than 120 um gets
+  one such buffer for each part. The target is below the 0.3 ns budget, since
+  the spread grows once the block is routed (0.192 ns at the tree and 0.272 ns
+  routed on release 1.2).
 * Power. On the workload the tree, its trims and gates take 8.64 mW on r24,
   against 18.68 mW in release 1.2 (runs/power_breakdown_r24.txt). The input
   pins of the clock cells, which switched 20.3 pF a cycle, now switch 8.8 pF.

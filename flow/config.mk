@@ -102,10 +102,6 @@ export CLOCK_TRIM_BUFFER = sg13g2_buf_4
 # specification (Clock trees) derives both.
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_DRIVE_LOADS = sg13g2_buf_2 43 sg13g2_buf_4 83 sg13g2_buf_8 171 sg13g2_buf_16 340
-
-# A clock gate farther than this from the one buffer that it drives, in um,
-# is moved beside that buffer once the tree is built.
-export CLOCK_GATE_REACH = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TRIM_BUFFER) $(CLOCK_TREE_BUFFER)} \
   -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_TREE_BUFFER) \

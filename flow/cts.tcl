@@ -68,35 +68,6 @@ foreach net [$block getNets] {
 }
 puts "Clock fanout split buffers: $split"
 
-# CLOCK GATES BESIDE THEIR SUBTREES
-# The placer puts each clock gate beside its enable logic, and the tree builder
-# roots the gate's subtree amid its registers, up to 650 um away. The gate's
-# own output then drove that wire at 580 ps of slew (release 1.3). A gate
-# farther than CLOCK_GATE_REACH from the one buffer that it drives is moved
-# beside it, so that the tree's buffer above drives the distance instead.
-# The subtree then arrives earlier, and the subtree trim below delays the
-# gate as a whole where it must.
-set reach [ord::microns_to_dbu $::env(CLOCK_GATE_REACH)]
-set gates_moved 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm GCLK] eq "NULL"} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set loads {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend loads [$pin getInst]
-    }
-  }
-  if {[llength $loads] != 1} continue
-  lassign [$inst getLocation] x y
-  lassign [[lindex $loads 0] getLocation] load_x load_y
-  if {abs($x - $load_x) + abs($y - $load_y) <= $reach} continue
-  $inst setLocation $load_x $load_y
-  incr gates_moved
-}
-puts "Clock gates moved beside their subtrees: $gates_moved"
-
 # LEAF PLACE, SPAN AND DRIVE
 # A leaf is sized in the specification (Clock trees) for eight registers and
 # about 100 um of wire. The tree builder also leaves leaf buffers at a branch
