@@ -30,11 +30,26 @@ foreach line [split $messages "\n"] {
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set report [utl::teeStringEnd]
+
+# Each warning with the pins that the verbose report lists below it. Spare
+# flops have their clocks tied and are counted apart; any other pin fails.
+set warnings {}
 foreach line [split $report "\n"] {
   if {[string match Warning:* $line]} {
-    puts "FAIL [file tail $sdc]: $line"
-    incr failures
+    lappend warnings [list $line {}]
+  } elseif {[llength $warnings] > 0 && [string trim $line] ne ""} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
   }
+}
+foreach warning $warnings {
+  lassign $warning line pins
+  set others [lsearch -all -inline -not -glob $pins spare_*]
+  if {[string match "*unclocked register/latch pins*" $line] && [llength $pins] > 0 && [llength $others] == 0} {
+    puts "note [file tail $sdc]: [llength $pins] unclocked register pins, all of spare flops, whose clocks are tied"
+    continue
+  }
+  puts "FAIL [file tail $sdc]: $line"
+  incr failures
 }
 
 if {$failures} {
