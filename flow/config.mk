@@ -173,6 +173,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 # m_axis registers at the fast corner, and the routed hold came to +0.052 ns
 # (r20) against release 1.2's +0.072 ns.
 export ECO_SETUP_MARGIN = 0.1
+
+# A pass also repairs a block whose setup slack, in ns at any corner, is
+# below release 1.3's +0.084 ns (trial x9 stopped at +0.080 ns).
+export ECO_SETUP_FLOOR = 0.085
 export ECO_HOLD_MARGIN = 0.08
 
 # The ECO also trims the leaves of clk_core whose registers all arrive more

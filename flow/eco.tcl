@@ -71,12 +71,15 @@ foreach net [$block getNets] {
   }
 }
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout_misses}]
+# Setup below ECO_SETUP_FLOOR counts as a miss too, so that the block keeps
+# the setup margin of the release before it.
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
-  foreach side {max min} {
-    if {[sta::worst_slack_scene $scene $side] < 0} {
-      incr misses
-    }
+  if {[sta::worst_slack_scene $scene max] * 1e9 < $::env(ECO_SETUP_FLOOR)} {
+    incr misses
+  }
+  if {[sta::worst_slack_scene $scene min] < 0} {
+    incr misses
   }
 }
 puts "ECO pass $pass: $misses limits missed"
