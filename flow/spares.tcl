@@ -109,6 +109,18 @@ proc majority {members} {
   return $best
 }
 
+# Sites stay clear of the band along the west and north edges that the input
+# ports' buffers and diodes take (see ROW SEGMENTS below), with room for half
+# a cluster.
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu [expr {$::env(PORT_BUFFER_SEARCH) + 25}]]
+proc clamp {site core inset} {
+  lassign $site x y region
+  set x [expr {max([$core xMin] + $inset, $x)}]
+  set y [expr {min([$core yMax] - $inset, $y)}]
+  return [list $x $y $region]
+}
+
 set sites {}
 foreach key [lsort -dictionary [dict keys $squares]] {
   set members [dict get $squares $key]
@@ -119,7 +131,7 @@ foreach key [lsort -dictionary [dict keys $squares]] {
     lappend xs [lindex $member 0]
     lappend ys [lindex $member 1]
   }
-  lappend sites [list [median $xs] [median $ys] [majority $members]]
+  lappend sites [clamp [list [median $xs] [median $ys] [majority $members]] $core $inset]
 }
 
 # Cover the logic cells that are still too far
@@ -142,10 +154,17 @@ proc farthest {cells sites} {
   }
   return [list $worst $where]
 }
+# A cell that its own clamped site leaves out of reach, at a corner of the
+# band, is covered as well as it can be and leaves the list.
 while 1 {
   lassign [farthest $cover $sites] worst cell
   if {$worst <= $reach} break
-  lappend sites $cell
+  set site [clamp $cell $core $inset]
+  if {[lsearch -exact $sites $site] >= 0} {
+    set cover [lreplace $cover [lsearch -exact $cover $cell] [lsearch -exact $cover $cell]]
+    continue
+  }
+  lappend sites $site
 }
 
 # ROW SEGMENTS
@@ -188,6 +207,20 @@ foreach blockage [$block getBlockages] {
   foreach row [overlapping_rows $rows_at $box] {
     take taken $row [$box xMin] [$box xMax]
   }
+}
+
+# The input ports' buffers and diodes take the free sites nearest each pin,
+# on the west and north edges, so no spare goes within PORT_BUFFER_SEARCH of
+# those edges. A spare site among the stream inputs' buffers pushed two diodes
+# off, and their stubs routed at 10.6 and 11.2 fF against 10 (trial x9).
+set edge [ord::microns_to_dbu $::env(PORT_BUFFER_SEARCH)]
+foreach row $rows {
+  set box [$row getBBox]
+  if {[$box yMax] > [$core yMax] - $edge} {
+    take taken $row [$box xMin] [$box xMax]
+    continue
+  }
+  take taken $row [$core xMin] [expr {[$core xMin] + $edge}]
 }
 
 proc segment_free {taken row x0 x1} {

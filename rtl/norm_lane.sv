@@ -169,8 +169,9 @@ module norm_lane
   // both directions for the rotation one stage behind. The direction of the
   // first iteration comes from dir copies, each of which drives a slice of a
   // conditional inverter and nothing else, or the adder's carry input. The
-  // top operand bits, where x is zero extended, take the dir copy itself.
-  // The second iteration takes the sign just computed.
+  // inverter's top bit, where x is zero extended, is a buffer of its dir copy
+  // for the sign extension, which would otherwise load the copy with up to 23
+  // pins. The second iteration takes the sign just computed.
   for (genvar k = 0; k < STAGES; k++) begin : g_vector
     localparam int FIRST = 2 * k;
     localparam int SECOND = 2 * k + 1;
@@ -202,14 +203,12 @@ module norm_lane
       end
 
       conditional_invert #(
-        .WIDTH (Y_BITS - 1)
+        .WIDTH (Y_BITS)
       ) u_y_invert (
-        .value  (x_in[VECTOR_WIDTH-1:FIRST]),
-        .invert (y_dir_bits[Y_BITS-2:0]),
-        .result (y_steered[Y_BITS-2:0])
+        .value  ({1'b0, x_in[VECTOR_WIDTH-1:FIRST]}),
+        .invert (y_dir_bits),
+        .result (y_steered)
       );
-
-      assign y_steered[Y_BITS-1] = y_dir_bits[Y_BITS-1];
 
       assign y_operand = {{(FIRST - 1){y_steered[Y_BITS-1]}}, y_steered};
       assign y_carry_in_dir = g_vector[k-1].g_state.y_carry_dir;
