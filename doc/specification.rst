@@ -70,14 +70,20 @@ unit phasor of two signed 12-bit values.
 
 Each pipeline stage of a lane steers its shifted operands through conditional
 inverters that synthesis keeps apart, so that each direction copy drives a
-known slice of them (Stage balance and fanout). Operand bits that are
-constant in the RTL bypass the inverters: the zero extension of ``x >> i`` in
-vectoring, and the bits of rotation stage 1 that both directions of stage 0
-leave equal. Bit 17 of vectoring stage 0's ``x`` is always 0 as well, since
-``x0 + y0 + |y0 - x0| / 2`` stays below 2\ :sup:`17`, but only synthesis finds
-that, so three ``sg13g2_xor2_1`` (one a lane) stay as buffers of a direction
-bit. Narrowing the register removes them, but the stage's adder then maps to
-324 more cells.
+known slice of them (Stage balance and fanout). The bits of rotation stage 1
+that both directions of stage 0 leave equal are constant, and they bypass the
+inverters, so that synthesis folds them into the adders. Two kinds of
+constant operand bit still pass through an inverter, each as a buffer of its
+direction copy (``sg13g2_xor2_1`` with a tie input, five a lane):
+
+* The zero extension of ``x >> i`` in vectoring stages 1 to 4. The steered
+  bit also feeds the stage's sign extension, and wired past the inverter it
+  loaded its direction copy with 20 and 23 pins in stages 1 and 2, over the
+  limit of 16.
+* Bit 17 of vectoring stage 0's ``x``, which is always 0, since ``x0 + y0 +
+  |y0 - x0| / 2`` stays below 2\ :sup:`17`. Only synthesis finds that.
+  Narrowing the register removes the XOR, but the stage's adder then maps to
+  324 more cells.
 
 Pixel sums
 ~~~~~~~~~~

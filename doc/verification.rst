@@ -326,21 +326,18 @@ cycle, which no memory port can see. The locked testbench, sign-off's
 equivalence, gate-level and rtl checks, and the latency and four-state
 checks pass on it (runs r20, r24 and r25).
 
-Release 1.4 made one more (commit b3dc583), from a reading of release 1.3's
-final netlist: 69 ``sg13g2_xor2_1`` in the lanes' kept conditional inverters
-had one input on a tie cell, because constant operand bits were steered
-through them. The constant bits of rotation stage 1 are now inverted outside
-the kept inverters, and the top bit of each vectoring stage's steered operand
-is the direction copy itself, so synthesis folds them into the adders. That
-removed 66 of the 69 and 537 cells in the synthesised netlist (34,451 to
-33,914, tie cells left out), the worst direction copy still drives 12 loads,
-an equivalence proof of the old and new lane in Yosys closed all 4,041
-points, and the locked testbench and the model check pass. The remaining
-three, one per lane, steer bit 17 of vectoring stage 0's x, which only
-synthesis finds constant. Narrowing that register in the RTL, with an
-induction proof of its bound, removed them too, but ABC then mapped the
-stage's adder differently and the netlist grew by 324 cells, so they stay
-(the specification, Sample normalization).
+Release 1.4 made one more, from a reading of release 1.3's final netlist: 69
+``sg13g2_xor2_1`` in the lanes' kept conditional inverters had one input on a
+tie cell, because constant operand bits were steered through them. The
+constant bits of rotation stage 1 are now inverted outside the kept inverters
+(commit b3dc583), so synthesis folds them into the adders, which removes 54
+of the 69. An equivalence proof of the old and new lane in Yosys closed all
+points, and the locked testbench and the model check pass. The same commit
+also wired the top bit of each vectoring stage's steered operand to its
+direction copy, which loaded two copies with 20 and 23 pins against the limit
+of 16 (check-fanout on trial x9), so that bit goes through its inverter again
+(commit 81c8818; worst copy 14 loads). The remaining 15, and why they stay,
+are given in the specification (Sample normalization).
 
 The outline that joins the limits at the freeze follows from the floorplan
 database of r08, the clean build of the frozen RTL:

@@ -1,0 +1,190 @@
+Trials for release 1.4: spares, shared ties and the clock leaves
+=================================================================
+
+Release 1.3's tree left two register leaves at 139.9 and 139.7 ps of clock-pin
+slew at the typical corner, both ``sg13g2_buf_8`` leaves of the output
+stage's settings gate with five registers over 550 um. ``make clock-nets``
+(``scripts/clock_nets.tcl``), run on r28's final database with sign-off's
+extraction, failed 100 of 2,396 items: 72 nets over 150 ps at the slow corner
+and 28 over 120 ps at typical. Besides those leaves it found:
+
+* 21 of the 32 clock gates driving their subtree's first buffer over 300 to
+  650 um of Metal3, at up to 580 ps (``u_stream_in.beat_clk``), since the
+  placer puts a gate beside its enable logic and the tree builder roots the
+  subtree amid the registers;
+* 26 full ``sg13g2_buf_2`` leaves over 150 ps at the slow corner, with 21 to
+  29 fF of wire against the derivation's 20 fF (at most 107.9 ps at typical);
+* a few ``sg13g2_buf_8`` nets above the leaves that detour round the
+  accumulator pair at 1.5 to 2.5 times their half perimeter.
+
+The routed spread grew from 0.204 ns at the tree step to 0.315 ns on the
+routed base of r28. Leaf wire accounts for about 1 ps of that. The latest
+register, ``u_cdc.status_hold[0]``, gained 0.193 ns, of which 0.177 ns is one
+upper net (``clknet_5_20_0``, 59.6 fF estimated and 194.4 fF extracted) and
+the slew it hands down.
+
+Trials at the tree step
+-----------------------
+
+Each trial ran the flow from synthesis, or from the placement of the trial
+named, to the tree step at 6 or 7 threads. Insertion is that of
+``4_clock_arrival.rpt`` (slow corner, estimated wires).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 10 10 10 10
+
+   * - Trial
+     - Change against the one before
+     - Latest (ns)
+     - Gate delays
+     - Leaf trims
+     - Result
+   * - x1
+     - release 1.3's flow with spares and shared ties
+     - 2.209
+     - 2
+     - 135
+     - kept
+   * - x2
+     - clock gates moved to their registers' median before the tree
+     - 2.681
+     - not read
+     - 415
+     - dropped
+   * - x5
+     - x1 on the new RTL, with a trim on the global routes
+     - 2.272
+     - 3
+     - 153
+     - trim dropped
+   * - x4
+     - x5, leaves over 120 um cut with a buffer below the leaf where the parent is full, leaf buffers upsized by estimated load
+     - 2.357
+     - 12
+     - 506
+     - dropped
+   * - x6
+     - x4 with clones of the leaf buffer only
+     - 2.274
+     - 5
+     - 212
+     - kept
+   * - x7
+     - x6, clock gates moved beside their subtree once the tree is built
+     - 2.274
+     - 28
+     - 279
+     - run t1
+   * - x8
+     - x7, leaf buffers moved amid their registers, dummy loads left out of the register count, every tree buffer sized by estimated load
+     - 2.182
+     - 34
+     - 426
+     - routed, ECO stopped
+   * - x9
+     - x8 without the gate move
+     - 2.182
+     - 12
+     - 417
+     - routed
+   * - x10
+     - x8, nets above the leaves wider than 300 um cut by clones as well
+     - 2.446
+     - 52
+     - 746
+     - dropped
+
+Cutting the nets above the leaves (x10) moved 90 tree buffers off the tree
+builder's branch points, and the latest register came 0.26 ns later.
+
+On x5 the global routes put the register spread at 0.474 ns where routing had
+given 0.315 ns on release 1.3, and a trim there would have added 482
+buffers, so it was dropped before it ran.
+
+Run t1
+------
+
+t1 was a whole ``make signoff`` with ``--record`` of f88d201 (x7's
+configuration). Its routed base, with sign-off's extraction, still had 15
+clock nets over 150 ps at the slow corner: four ``sg13g2_buf_2`` leaves now
+driving moved clock gates over up to 134 fF (468 ps), five nets of the output
+stage's gates above the leaves, three level-14 ``sg13g2_buf_8`` leaves and two
+``sg13g2_buf_2`` leaves just over. The ECO took setup from -0.630 to -0.166 ns
+and then stalled at -0.173 ns on a lane path with 0.31 ns of clock skew
+against it (launch at 2.360 ns, capture at 2.046 ns; the same path met with
++0.18 ns on r28). Its third pass stopped in ``repair_design``:
+
+::
+
+    clkbuf_5_31__f_port_buffer_clk_core_net_regs/X      8      9        (VIOLATED)
+    ECO pass 3: 2 limits missed
+    [ERROR EST-0104] inconsistent parasitics state
+
+The fanout of 9 was five buffers and four antenna diodes, which sign-off
+leaves out of the count, so the pass repaired a limit that the block met. The
+ECO now counts loads without diodes. The spare report passed on t1's database
+after the second pass: 116 sites, every logic cell within 140.6 um of every
+kind.
+
+Trial x8, routed
+----------------
+
+x8 ran on from its tree step to the ECO. On its routed base, with sign-off's
+extraction, the worst clock pin at the typical corner was 97.4 ps (139.9 ps on
+release 1.3). Thirteen nets were over the limits, all of them above the
+leaves: the output stage's two gated trees and two level-14 nets that run
+round the accumulator pair (wire 161.6 to 202.2 fF). Two of them also drive
+registers, at 163.0 and 165.9 ps at the slow corner. The ECO's new clock drive
+step then read the timer's slew, which is in ns, as seconds and took every
+clock net for a miss (``clock buffer clk_core_gate_delay_0 to sg13g2_buf_4,
+sink slew 32671000000.0 ps``), so x8's ECO was stopped and the step fixed
+(05feb92).
+
+Trial x9, routed
+----------------
+
+x9 is x8 without the gate move, from t1's placement at 4 threads, with the
+fixed clock drive step. The ECO's first pass found the routed register spread
+at 0.268 ns, under ``ECO_SKEW_TARGET``, so it trimmed nothing, upsized ten
+tree buffers whose nets reached a sink at 145.7 to 227.3 ps (six
+``sg13g2_buf_8`` to ``sg13g2_buf_16``, four ``sg13g2_buf_2`` to
+``sg13g2_buf_4``) and took setup from -0.595 to +0.090 ns. Its second pass
+upsized one more and left the spread at 0.246 ns, and the third changed
+nothing::
+
+    pass 1 start    slow  setup   -0.595 ns  tns    -2.883 ns  hold    0.225 ns
+    pass 1 routed   slow  setup    0.088 ns  tns     0.000 ns  hold    0.222 ns
+    pass 2 routed   slow  setup    0.080 ns  tns     0.000 ns  hold    0.220 ns
+    pass 2 routed   fast  setup    2.689 ns  tns     0.000 ns  hold    0.080 ns
+    pass 3: 0 cells added or resized, wires removed from 0 nets
+
+Against t1, which moved the clock gates and stalled at -0.173 ns, the move
+was the difference, so the gates stay where the placer puts them and their
+own nets are listed by the clock nets check without failing it.
+
+Checks on x9
+------------
+
+Sign-off's checks without the decks, the bench and the faults passed on x9's
+final database (20 of 20, ``signoff run --only ... --out build/signoff/x9``):
+structure, equivalence and crossings with the spares in, setup +0.0796 ns,
+hold +0.0799 ns, register skew 0.246 ns, clock-pin slew at typical 92.2 ps,
+42.67 mW, clock network 9.87 mW and IR 0.084%. Two own checks failed:
+
+::
+
+    FAIL  dir: 252 registers, worst copy g_lane[0].u_norm_lane/g_vector[2].g_state.g_y_dir[1].dir$_DFF_P_ with 23 loads (at most 16)
+    FAIL  west: 70 ports, 2 failed, ... stub wire 11.2 fF at s_axis_tdata[42] (at most 10)
+
+* The RTL change of b3dc583 had also wired the top steered bit of each
+  vectoring stage straight to its direction copy, which then fed the stage's
+  sign extension. That bit goes through its inverter again (81c8818); on
+  trial x11's global placement the worst copy drives 14 loads, and the locked
+  bench passes.
+* A spare site at the west edge, amid the stream inputs' buffers, pushed two
+  port diodes off. Spare sites now keep 40 um from the west and north edges,
+  where the input ports are.
+
+Since the ECO stopped at +0.080 ns, below release 1.3's +0.084 ns, a pass now
+also repairs a block whose setup slack is below ``ECO_SETUP_FLOOR`` (0.085 ns).
