@@ -87,3 +87,28 @@ proc add_header {scratch file header} {
   close $out
   file delete $scratch
 }
+
+# Lines of a check_setup report that stop the views. Spare flops have their
+# clocks tied, so a warning that lists only their clock pins is left out.
+proc setup_problems {report} {
+  set kept {}
+  set pins {}
+  set warning ""
+  foreach line [concat [split $report "\n"] {{}}] {
+    if {[string match Warning:* $line] || [string trim $line] eq ""} {
+      if {$warning ne ""} {
+        set others [lsearch -all -inline -not -glob $pins spare_*]
+        if {![string match "*unclocked register/latch pins*" $warning] || [llength $pins] == 0 || [llength $others] > 0} {
+          lappend kept $warning {*}$pins
+        }
+      }
+      set warning [expr {[string match Warning:* $line] ? $line : ""}]
+      set pins {}
+    } elseif {$warning ne ""} {
+      lappend pins [string trim $line]
+    } else {
+      lappend kept $line
+    }
+  }
+  return $kept
+}

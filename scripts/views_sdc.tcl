@@ -16,27 +16,7 @@ sta::redirect_string_begin
 check_setup -verbose
 set problems [sta::redirect_string_end]
 
-# Spare flops have their clocks tied, so a warning that lists only their
-# clock pins is left out, and every other warning stops the views.
-set kept {}
-set pins {}
-set warning ""
-foreach line [concat [split $problems "\n"] {{}}] {
-  if {[string match Warning:* $line] || [string trim $line] eq ""} {
-    if {$warning ne ""} {
-      set others [lsearch -all -inline -not -glob $pins spare_*]
-      if {![string match "*unclocked register/latch pins*" $warning] || [llength $pins] == 0 || [llength $others] > 0} {
-        lappend kept $warning {*}$pins
-      }
-    }
-    set warning [expr {[string match Warning:* $line] ? $line : ""}]
-    set pins {}
-  } elseif {$warning ne ""} {
-    lappend pins [string trim $line]
-  } else {
-    lappend kept $line
-  }
-}
+set kept [setup_problems $problems]
 if {[llength $kept] > 0} { error "constraints/$mode.sdc on $odb:\n[join $kept \n]" }
 
 # RESOLVED SDC

@@ -18,8 +18,8 @@ link_design howrah_pci
 sta::redirect_string_begin
 read_sdc $views/howrah_pci_$mode.sdc
 check_setup -verbose
-set problems [sta::redirect_string_end]
-if {[string trim $problems] ne ""} { error "howrah_pci_$mode.sdc on the netlist:\n$problems" }
+set problems [setup_problems [sta::redirect_string_end]]
+if {[llength $problems] > 0} { error "howrah_pci_$mode.sdc on the netlist:\n[join $problems \n]" }
 
 # ENDPOINTS
 # The same endpoints and checks as the committed SDC on the routed database.
