@@ -1165,9 +1165,9 @@ does by default. We share them:
   global placement, keeps one tie cell for each group at its median and
   deletes the rest. The spares' tie cells follow the same rule.
 
-The synthesised netlist of this release has 4,195 constant pins. After the
-sharing, 846 tie cells hold them (114 low, 732 high), and the 3,349 deleted
-cells (24,305 um2) leave their row sites to the decap.
+The synthesised netlist of this release has 4,207 constant pins. After the
+sharing, 861 tie cells hold them (123 low, 738 high), and the 3,346 deleted
+cells (24,284 um2) leave their row sites to the decap.
 
 Repair and ECO margins
 ----------------------

@@ -43,4 +43,9 @@ if {$added == 0} {
 
 detailed_placement
 check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[string match port_diode_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect

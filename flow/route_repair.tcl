@@ -5,6 +5,12 @@ source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 # pair, which the full router resolves in its extra iterations but the
 # incremental one, after the repair, does not (GRT-0116). The flow's own
 # repair is therefore skipped, and the design is routed again in full here.
+
+# The input ports' diodes go in first and stay where they are legalised, so
+# that the hold cells that the repair puts behind the port buffers take other
+# sites. Placed after the repair, 15 diodes of the stream inputs landed up to
+# 40 um from their buffers and the stubs routed at up to 18.2 fF (run r29).
+source $::env(FLOW_SCRIPTS)/port_diodes.tcl
 estimate_parasitics -global_routing
 repair_design_helper
 ::repair_timing_without_chains -placement {
@@ -17,7 +23,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 source $::env(FLOW_SCRIPTS)/sram_input_diodes.tcl
-source $::env(FLOW_SCRIPTS)/port_diodes.tcl
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
