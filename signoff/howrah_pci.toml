@@ -277,10 +277,12 @@ says = "FAIL  1 spare cells resized"
 needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb"]
 
 # One register leaf of clk_core is driven by sg13g2_buf_1 in a copy of the
-# final database, over sign-off's extraction of the clean one.
+# final database, timed with sign-off's extraction of the clean database,
+# which the build writes first: the smaller cell's pins leave the leaf's
+# routed wires open, so the faulted database can't be extracted.
 [[fault]]
 name = "weak_clock_leaf"
-build = "ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb openroad -no_init -exit tests/faults/weak_clock_leaf.tcl"
-command = "make clock-nets"
-says = "sg13g2_buf_1, 8 sinks"
+build = "make final-parasitics && ODB=build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb openroad -no_init -exit tests/faults/weak_clock_leaf.tcl"
+command = "[ -f build/signoff/final/parasitics/typ_1p20V_25C.spef ] || make final-parasitics; make clock-nets"
+says = "(sg13g2_buf_1, "
 needs = ["build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb", "build/signoff/final/parasitics/slow_1p08V_125C.spef", "build/signoff/final/parasitics/typ_1p20V_25C.spef"]

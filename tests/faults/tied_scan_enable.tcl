@@ -5,6 +5,7 @@ set flops {}
 set ties {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [string map {\\ {}} [$inst getName]]
+  if {[string match spare_* $name]} continue
   if {[$inst findITerm SCE] ne "NULL"} {
     lappend flops [list $name $inst]
   } elseif {[[$inst getMaster] getName] eq "sg13g2_tielo" && [llength [[[$inst findITerm L_LO] getNet] getBTerms]] == 0} {
