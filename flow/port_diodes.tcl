@@ -8,10 +8,15 @@ source $::env(FLOW_SCRIPTS)/design_query.tcl
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set added 0
+set present 0
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" && [$port getSigType] ne "CLOCK"} continue
   set net [$port getNet]
   if {$net eq "NULL"} continue
+  if {[$block findInst port_diode_[string map {[ _ ] _} [$port getName]]] ne "NULL"} {
+    incr present
+    continue
+  }
   set box [$port getBBox]
   set nearest ""
   foreach load [$net getITerms] {
@@ -36,16 +41,20 @@ foreach port [$block getBTerms] {
   $net setDoNotTouch $held
   incr added
 }
-puts "Input port diodes: $added"
-if {$added == 0} {
+puts "Input port diodes: $added added, $present in place"
+if {$added + $present == 0} {
   error "no input port found"
 }
 
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[string match port_diode_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
+# The ECO reads this hook again on the routed database, where every diode is
+# in place already and nothing may move.
+if {$added > 0} {
+  detailed_placement
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    if {[string match port_diode_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
   }
+  global_connect
 }
-global_connect

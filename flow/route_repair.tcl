@@ -5,12 +5,6 @@ source $::env(FLOW_SCRIPTS)/timing_repair.tcl
 # pair, which the full router resolves in its extra iterations but the
 # incremental one, after the repair, does not (GRT-0116). The flow's own
 # repair is therefore skipped, and the design is routed again in full here.
-
-# The input ports' diodes go in first and stay where they are legalised, so
-# that the hold cells that the repair puts behind the port buffers take other
-# sites. Placed after the repair, 15 diodes of the stream inputs landed up to
-# 40 um from their buffers and the stubs routed at up to 18.2 fF (run r29).
-source $::env(FLOW_SCRIPTS)/port_diodes.tcl
 estimate_parasitics -global_routing
 repair_design_helper
 ::repair_timing_without_chains -placement {
