@@ -188,3 +188,58 @@ hold +0.0799 ns, register skew 0.246 ns, clock-pin slew at typical 92.2 ps,
 
 Since the ECO stopped at +0.080 ns, below release 1.3's +0.084 ns, a pass now
 also repairs a block whose setup slack is below ``ECO_SETUP_FLOOR`` (0.085 ns).
+
+Run r29
+-------
+
+r29 was ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` of 81c8818 in a
+fresh clone with an empty build folder. Its tree step moved 60 leaf buffers,
+cut 44 leaves with 72 clones (37 left whole), upsized 74 tree buffers and
+trimmed 472 leaves, with the latest register at 2.325 ns. Routed, the spread
+was 0.343 ns where x9's had been 0.268 ns, and the ECO trimmed 137 leaves
+and upsized six clock buffers in its first pass, then 3 and 4 more leaves,
+and took setup from -0.107 to +0.117 ns. ``make views`` then stopped::
+
+    Error: views_sdc.tcl, 18 constraints/func.sdc on build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb:
+    Warning: There are 222 unclocked register/latch pins.
+      spare_bus_052a_flop/CLK
+
+The views' own reading of the constraints now leaves out a warning that
+lists only spare flops (0035ed7, fc44fc0). With that, ``make views`` and the
+sign-off run ran on r29's database: SIGNOFF FAIL with 29 checks passing,
+failed rebuilt (the views of release 1.3, as expected) and faults (9 of 11,
+two faults that picked spare cells; fixed in eeece78, then 11 of 11 on r29's
+build). Sign-off's figures: 43.73 mW, clock network 11.11 mW, setup
++0.117 ns, hold +0.080 ns, register skew 0.271 ns, clock pins at typical
+90.3 ps, IR 0.178%, 32,617 logic cells. The own checks passed but one:
+
+::
+
+    FAIL  s_axis_tdata[29]: stub wire 18.2 fF (at most 10), input load 22.9 fF (at most 20)
+    FAIL  west: 70 ports, 15 failed, worst distance 29.7 um at s_axis_tdata[60] (at most 40), ...
+
+The repair's hold cells for the stream inputs sat beside the port buffers,
+29 ``sg13g2_dlygate4sd3_1`` within 45 um of the west edge between y = 130
+and 200 um against none on r28, and the diodes, placed after the repair,
+landed up to 40 um from their buffers. The diodes now go in first and are
+held in place.
+
+The clock network took 11.11 mW against 10.0, 2.47 mW more than release 1.3:
+472 trim buffers at the tree step took 2.59 mW (226 took 0.44 mW on r24), and
+the ECO's trims, the leaf clones and the gate delays 1.42 mW (0.34 mW). The
+leaf moves and cuts make many leaves arrive early, and the trim delays them
+again. Trial x12, r29's placement without the drive step, trimmed 604 leaves
+with the latest register at 2.425 ns, so the drive step saves trims and
+stays.
+
+Run r30, first start
+--------------------
+
+r30 placed the port diodes after the first global route. Its repair
+stopped::
+
+    repair_design -verbose -cap_margin 20 -slew_margin 20
+    [ERROR EST-0104] inconsistent parasitics state
+
+The diodes now go in before the first global route, in the global-route
+hook, which adds only the diodes that are missing (59767e1).
