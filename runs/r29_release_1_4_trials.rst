@@ -219,8 +219,8 @@ build). Sign-off's figures: 43.73 mW, clock network 11.11 mW, setup
     FAIL  west: 70 ports, 15 failed, worst distance 29.7 um at s_axis_tdata[60] (at most 40), ...
 
 The repair's hold cells for the stream inputs sat beside the port buffers,
-29 ``sg13g2_dlygate4sd3_1`` within 45 um of the west edge between y = 130
-and 200 um against none on r28, and the diodes, placed after the repair,
+29 ``sg13g2_dlygate4sd3_1`` at x = 10 to 55 um and y = 130 to 200 um
+against two ``sg13g2_dlygate4sd1_1`` there on r28, and the diodes, placed after the repair,
 landed up to 40 um from their buffers. The diodes now go in first and are
 held in place.
 
