@@ -4,25 +4,45 @@ Integration notes
 Howrah-PCI is delivered as one flat hard macro, 1947.36 x 986.58 um, with its
 eight SRAMs inside. These notes give what the chip top needs to place it, feed
 it, clock it, time it and test it. Every figure names the run it comes from.
-Release 1.3 rebuilds the register tree from smaller buffers and adds three
-clock gates, which cuts the block's power on the workload from 52.60 to 41.10
-mW. Run r24 wrote the committed views, and run r25, make signoff from a clean
-build of the release commit, rebuilt them equal (runs/release_1_3.rst). The
-outline, the pin ranges, the supply straps and the port budgets are those of
-release 1.2, while the clock insertion, the Liberty models and the order of
-pins within their ranges changed. Release 1.2 (runs r16 and r18, commit
-df5675b) differs by its clock tree, and release 1.1 (run r15, commit 3000844)
-also by its port boundary and by having no decap. The section What these notes
-rest on says which run each figure comes from.
+Release 1.4 adds spare cells in the base layers, so that a later change of
+function can be made in the metal and via layers alone (specification, Spare
+cells). It also lets nearby constant pins share their tie cells and reworks the
+leaves of the register tree (specification, Clock trees). Run r29, a clean
+``make signoff`` of commit 81c8818, built the release's final database and then
+stopped in ``make views``, before the views and sign-off were made. The
+figures that name r29 were read from that database. The others are still
+those of release 1.3 (run r24) and must be read again once the views and
+sign-off of release 1.4 exist. The outline, the pin ranges, the supply straps
+and the port budgets are those of release 1.3. Release 1.3 (commit 29f5b9f,
+runs/release_1_3.rst) differs by its clock leaves and has no spares, release
+1.2 (runs r16 and r18, commit df5675b) also differs by its clock tree, and
+release 1.1 (run r15, commit 3000844) also by its port boundary and by having
+no decap. The section What these notes rest on says which run each figure
+comes from.
 
 Views
 -----
 
 ``make views`` writes the hand-off views under ``build/views/`` from the final
-database. The views of this hand-off, release 1.3, are those of run r24, which
-are committed under ``views/`` (the LEF, the two Liberty models and the
-stage-balance, fanout and clock insertion reports), and run r25 rebuilt them
-equal.
+database. Run r29 stopped in its first step, where ``scripts/views_sdc.tcl``
+reads each mode's constraints on the final database and fails on any warning
+of ``check_setup``:
+
+::
+
+    Error: views_sdc.tcl, 18 constraints/func.sdc on build/flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb:
+    Warning: There are 222 unclocked register/latch pins.
+      spare_bus_052a_flop/CLK
+
+The 222 pins are the clocks of the spare flops, which are tied low on purpose
+(specification, Spare cells, Pins). So r29 wrote no views, and the LEF, the
+two Liberty models and the stage-balance, fanout and clock insertion reports
+committed under ``views/`` are still those of run r24 (release 1.3). They do
+not describe release 1.4, whose clock tree and cells differ, and must be
+replaced by the views of the release 1.4 database. The spare list
+``views/howrah_pci_spares.rpt`` is the exception. It was made from r29's final
+database by ``make spares-report`` alone, the step that ``make views`` copies
+it from.
 
 =========================  ========================================  ==========================================
 View                       File                                      Contents
@@ -47,6 +67,11 @@ Reports                    ``howrah_pci_stages.rpt``,                stage balan
 Clock insertion            ``howrah_pci_insertion.rpt``              insertion delay of each clock at each
                                                                      corner, one corner a session, with and
                                                                      without the SDC's clock driver
+Spare list                 ``howrah_pci_spares.rpt``                 each spare cluster's place and cells,
+                                                                     the count and area of each kind, each
+                                                                     region's farthest logic cell from a
+                                                                     spare of each kind, and the report's
+                                                                     checks (``make spares-report``)
 =========================  ========================================  ==========================================
 
 Each Liberty model is written in an OpenROAD session with one corner loaded,
@@ -55,17 +80,31 @@ clock-to-output and hides hold misses at the top. The models count from the
 clock pins: the driving cell that the SDC puts on every input is left off the
 clock ports, so no driver delay is folded into their arcs.
 
+The spare list is where a metal-only change starts. On r29's final database
+it lists 111 sites of two clusters each, 1,776 cells in 31,015 um2 with their
+444 tie cells included, and every logic cell within 150 um of a spare of each
+kind. The inverters come closest to that limit: their farthest logic cell
+(``g_lane[0].u_norm_lane/_4175_``) lies 149.82 um from the nearest one.
+
+The frozen start of a later metal-only change is the final database of this
+release, not a new build of later sources. ``make frozen-start
+START_COMMIT=<commit>``, given the commit of release 1.4, rebuilds that
+database from the commit in a worktree under ``build/start``, with a build
+folder of its own, and copies it to ``build/start.odb``. The change's own
+sign-off configuration names that file in its ``[frozen]`` table.
+
 Outline and pins
 ----------------
 
 The die is 1947.36 x 986.58 um and the core 1927.20 x 963.90 um, inset by
 10.08 um on the west and east and by 11.34 um on the south and north (runs r10
-and r18).
+and r18, read again on r29 and the same).
 The outline is fixed (see the specification, Floorplan). Pins sit on three
 edges, and the south edge has none. The LEF is the reference for pin shapes.
 The ranges below are pin centres read from the r10 and r18 final databases
 (the same figures), counted from the die's south-west corner, and the LEF gives
-the same pins.
+the same pins. Read again from r29's final database, the shapes, ranges and
+counts are the same.
 
 =======  ======  ==============  ===========================  ========================================  =====
 Edge     Layer   Pin shape (um)  Range (um)                   Ports                                     Count
@@ -79,28 +118,46 @@ north    Metal2  0.20 x 0.72     x 1531.68 to 1936.80         ``ahb_*``, ``irq``
                                                               ``rst_fabric_n``
 =======  ======  ==============  ===========================  ========================================  =====
 
-The clock and reset pins on r24: ``clk_core`` at y = 846.30 um and
+The clock and reset pins on r29: ``clk_core`` at y = 846.30 um and
 ``rst_core_n`` at y = 174.30 um on the west edge, ``clk_fabric`` at x =
-1585.44 um and ``rst_fabric_n`` at x = 1588.32 um on the north edge
-(1587.36 um on r10 and r18). The pin
-placer orders pins within each range, so positions can move between runs while
-the ranges stay within the regions that ``flow/pins.tcl`` sets.
+1586.40 um and ``rst_fabric_n`` at x = 1588.32 um on the north edge.
+``clk_fabric`` sat at x = 1585.44 um on r24 and ``rst_fabric_n`` at
+1587.36 um on r10 and r18. The pin placer orders pins within each range, so
+positions can move between runs while the ranges stay within the regions that
+``flow/pins.tcl`` sets.
 
 Port loads and drive
 ~~~~~~~~~~~~~~~~~~~~
 
 Every port that reaches a cell has a buffer of its own beside its pin, fixed
 before the block is placed: an ``sg13g2_buf_4`` on each data, reset, control
-and output port, and the first buffer of the tree on each clock port. The
-buffer lies at most 28.6 um from its pin, and its stub carries at most 9.6 fF
-of wire at the slow corner (``make check-port-boundary`` on run r24). So the
+and output port, and the first buffer of the tree on each clock port. On
+run r24 the buffer lay at most 28.6 um from its pin, and its stub carried at
+most 9.6 fF of wire at the slow corner (``make check-port-boundary``), so the
 load and drive that the top sees stay the same whatever placement, repair or
 an ECO inside the block do. The 25 inputs that reach no cell load nothing, and
-six ``ahb_hrdata`` bits are driven by constants and have no timing arc. The
-figures below are read from the Liberty models of run r24 by
+six ``ahb_hrdata`` bits are driven by constants and have no timing arc.
+
+On r29's final database, with r29's own slow extraction, the same check fails
+on the west edge. Every buffer lies within 29.7 um of its pin, but 15 of the
+70 west ports carry more than the 10 fF of stub wire allowed:
+
+::
+
+    FAIL  s_axis_tdata[1]: stub wire 16.2 fF (at most 10), input load 20.9 fF (at most 20)
+    FAIL  s_axis_tdata[29]: stub wire 18.2 fF (at most 10), input load 22.9 fF (at most 20)
+    FAIL  west: 70 ports, 15 failed, worst distance 29.7 um at s_axis_tdata[60] (at most 40), stub wire 18.2 fF at s_axis_tdata[29] (at most 10), input load 22.9 fF at s_axis_tdata[29] (at most 20)
+    pass  east: 34 ports, 0 failed, worst distance 24.0 um at m_axis_tlast (at most 40), stub wire 5.0 fF at m_axis_tdata[29] (at most 10)
+    pass  north: 95 ports, 0 failed, worst distance 25.5 um at scan_in[1] (at most 40), stub wire 8.0 fF at ahb_hwrite (at most 10), input load 12.8 fF at ahb_hwrite (at most 20)
+
+The failing ports are ``s_axis_tdata`` bits 0, 1, 2, 11, 16, 18, 19, 22, 24,
+26, 29, 31, 43, 44 and 45, and two of them load the top's driver with more
+than 20 fF. This is a miss of release 1.4's database, and the loads of the
+sample stream inputs below do not hold for it. The figures below are read from the Liberty models of run r24 by
 ``scripts/port_loads.py`` (pin capacitance, and for outputs the
 clock-to-output delay and transition into the constraints' 20 fF, the larger
-of rise and fall, and the rise transition's slope against load).
+of rise and fall, and the rise transition's slope against load). They were
+not read on r29, which wrote no Liberty models.
 
 ======  ==============================  ===========================  ===========================
 Edge    Ports                           Slow, 1.08 V, 125 C          Fast, 1.32 V, -40 C
@@ -122,7 +179,7 @@ north   33 outputs with a timing arc    pin 1.5 to 5.2 fF, 1.10 to   pin 1.2 to 
 The ``m_axis`` registers sit on the latest branch of the new register tree,
 so their clock-to-output grew from at most 3.72 ns in release 1.2 to 4.16 ns
 at the slow corner, counted from the clock pin. Their budget of 3.4 ns counts
-from the registers' mean arrival and is met (Port budgets below).
+from the registers' mean arrival and is met on r24 (Port budgets below).
 
 In release 1.1 the same model gave 16 inputs over 50 fF (``s_axis_tdata[13]``
 243 fF), 171 fF on ``clk_core`` and up to 163 fF of the block's own wire on an
@@ -144,7 +201,7 @@ TopMetal2                 not used                                        free f
 ========================  ==============================================  ============================
 
 Sign-off's routing check on r10, r11, r15, r16 and r18 found no signal net above Metal5
-and no supply net above TopMetal1.
+and no supply net above TopMetal1. It has not run on r29.
 
 The GDS holds decap and filler cells in the free sites of every row but no
 metal fill. Sign-off does not run the kit's density rules on the block (its DRC
@@ -154,9 +211,9 @@ them alone on the GDS of r27, the release 1.3 build
 Activ (37.10%), GatPoly (23.20%) and Metal1 (37.62%) meet their bounds, and
 Metal2 to Metal5 (14.21, 18.04, 14.28 and 10.03%, against a minimum of 35%)
 and TopMetal1 (7.68%, against 25%) fall short of their minima; no maximum is
-broken. Metal fill
-over the block on Metal2 to TopMetal1, and the density check of the filled
-layers, are left to the chip's fill step.
+broken. The probe was not run on r29. Metal fill over the block on Metal2 to
+TopMetal1, and the density check of the filled layers, are left to the chip's
+fill step.
 
 Power
 -----
@@ -166,7 +223,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAMs
 25 on ``VDD`` and 26 on ``VSS``, each 3.0 um wide and 964.34 um long (964.75
 um for the eleven straps east of x = 1530 um), running north to south. The two
 nets alternate every 37.8 um, with the first ``VSS`` strap centred at x = 23.68
-um and the first ``VDD`` strap at x = 61.48 um (runs r10 and r18).
+um and the first ``VDD`` strap at x = 61.48 um (runs r10 and r18, read again on
+r29 and the same).
 
 The chip must cross these straps with its own TopMetal2 straps and join the
 two layers at every crossing, since the crossings are the block's only feed
@@ -192,16 +250,20 @@ through each rail), gave a worst drop of 2.23 mV (0.186%) on ``VDD`` and 0.67
 mV (0.056%) on ``VSS`` (release 1.2, r16: 2.07 and 1.65 mV at 52.60 mW). That is about a
 third of the block's share, which leaves room for a heavier workload or a
 somewhat coarser chip grid. Either must be confirmed by running the check
-again.
+again. Sign-off did not run on r29, so neither the power nor the drop has been
+read for release 1.4.
 
 Decoupling
 ~~~~~~~~~~
 
-The block holds 52,265 decap cells in the free sites of its rows, 1.71 nF at
-the typical corner (run r24). The specification (Power grid, Decoupling)
-derives the need from the workload's power: a cycle's switched charge, 257 pC,
-held within a 48 mV droop by the decap alone would take 5.1 nF, so the chip's
-own decoupling near the block must supply the rest within the cycle. Dynamic
+The block holds 51,327 decap cells in the free sites of its rows, 1.70 nF at
+the typical corner (``make decap-report`` on r29's final database). That is
+938 cells fewer than the 52,265 (1.71 nF) of r24, since the spares take
+31,015 um2 of the rows and sharing the tie cells freed less than that. The
+specification (Power grid, Decoupling) derives the need from the workload's
+power on r24: a cycle's switched charge, 257 pC, held within a 48 mV droop by
+the decap alone would take 5.1 nF, so the chip's own decoupling near the block
+must supply the rest within the cycle. Dynamic
 drop was not analysed, since no tool on this machine models it.
 
 Clocks
@@ -211,8 +273,11 @@ Clocks
 relation between them. Each clock pin drives one buffer beside it, the first
 cell of the block's tree (``sg13g2_buf_16`` for ``clk_core``,
 ``sg13g2_buf_8`` for ``clk_fabric``), so the pins load 20.5 and 15.6 fF at the
-slow corner and 22.1 and 15.4 fF at the fast corner (run r24). The block was
-timed with a ``sg13g2_buf_4`` driving every input, the clock pins included.
+slow corner and 22.1 and 15.4 fF at the fast corner (run r24, Liberty
+models). ``make check-port-boundary`` on r29's final database finds the same
+buffers, loading the pins with 20.4 and 14.1 fF at the slow corner. The block
+was timed with a ``sg13g2_buf_4`` driving every input, the clock pins
+included.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -220,7 +285,9 @@ Insertion delay
 Insertion delay from each clock pin to the block's registers, on run r24 with
 sign-off's extraction (``views/howrah_pci_insertion.rpt``, written by ``make
 views``), without derates and with no driver at the clock pins, as the
-Liberty models count it:
+Liberty models count it. These are release 1.3's figures. Run r29 wrote
+no insertion report, and release 1.4's reworked leaves can change them, so the
+top must not be balanced to them for release 1.4.
 
 ==============  ========  =========================  ===============================
 Clock           Corner    Registers (ns), minimum,   SRAM clock pins (ns)
@@ -265,12 +332,13 @@ The block's own hold margins were signed off with the edge that a
 ``sg13g2_buf_4`` gives the clock pin, so the top's clock at the pin must be no
 slower than that. With an ideal edge at the pin, the worst hold slack inside
 the block reads +0.236 ns at the slow corner on r24 (the same report), against
-+0.236 ns at sign-off.
++0.236 ns at sign-off. Neither was read on r29.
 
 The SRAM clock lead and the skew inside the block are the block's own concern
 (see the specification, Clocks and resets). The registers on port paths lay
 within 0.172 ns of the mean at the slow corner on r24 (sign-off's port skew,
-0.113 ns on r16), and every ``clk_fabric`` register within 0.008 ns.
+0.113 ns on r16), and every ``clk_fabric`` register within 0.008 ns. Sign-off
+did not run on r29, so the port skew of release 1.4 is not known.
 
 Port budgets
 ------------
@@ -279,7 +347,9 @@ Each budget is the outside delay from the edge at the block's registers: an
 input must arrive by its maximum after that edge and stay until its minimum, and
 an output must be taken by its maximum before the next edge. Every output is
 timed with a 20 fF load, and the block's Liberty models give the actual
-clock-to-output against load.
+clock-to-output against load. The constraints of release 1.4 are those of
+release 1.3, so the budgets are the same. That r29's database meets them was
+not checked, since sign-off did not run on it.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +428,10 @@ Scan
 
 The block has four scan chains, each between a ``scan_in`` and a ``scan_out``
 pin on the north edge. Chains 0 to 2 hold the ``clk_core`` flops (1,086, 1,087
-and 1,088 flops on r10, r11, r15 and r16) and chain 3 the ``clk_fabric`` flops (96). The tester
-uses them as follows.
+and 1,088 flops on r10, r11, r15 and r16) and chain 3 the ``clk_fabric`` flops
+(96). ``make check-scan-shift`` on r29's final database found four chains of
+the same lengths and shifted a pattern through each. Its 222 spare flops are on no chain,
+since their clocks are tied low. The tester uses the chains as follows.
 
 * Hold ``test_mode`` high for the whole test, so that both reset pins reach the
   flops directly, and hold ``rst_core_n`` and ``rst_fabric_n`` high while
@@ -392,9 +464,11 @@ unprotected while they are made. Release 1.0 had one such input in
 ``g_bank[0]`` at a ratio of 260 against the rule's 200, found by a stricter
 reading of the kit's antenna deck (``make check-antenna-strict``), which
 sign-off's antenna check and the kit's own deck both pass. On run r16 the
-block holds 509 diodes (100 on the ports, 384 at the SRAM inputs and 25 from
-the router's repair), its nets pass sign-off's antenna check, and the strict
-check flags no gate.
+block held 509 diodes (100 on the ports, 384 at the SRAM inputs and 25 from
+the router's repair), its nets passed sign-off's antenna check, and the strict
+check flagged no gate. The final database of r29 holds 524 diodes (100 on the ports,
+384 at the SRAM inputs and 40 from the router's repair). Neither antenna check
+has run on it.
 The top's wires to the block's outputs are the top's to check.
 
 Timing at the top
@@ -410,21 +484,31 @@ What these notes rest on
 ------------------------
 
 The pin, strap and outline figures were read from the r10 final database in
-OpenROAD, and again from the r18 and r24 final databases by ``make
+OpenROAD, and again from the r18, r24 and r29 final databases by ``make
 integration-figures`` (``scripts/integration_figures.tcl``), which gave the same
-ranges and straps; on r24 ``rst_fabric_n`` sits at x = 1588.32 um. The LEFs of
-r11 to r18 equal each other byte for byte, and the LEF of r24 moves pins of the
-north and east edges within their ranges, since the pin placer orders them
-afresh. The
-insertion delays and the hold slack with an ideal clock edge come from
+ranges and straps. Only the places of ``clk_fabric`` and ``rst_fabric_n``
+moved within their range. The LEFs of r11 to r18 equal each other byte for
+byte, and the LEF of r24 moves pins of the north and east edges within their
+ranges, since the pin placer orders them afresh. The insertion delays and the hold slack with an ideal clock edge come from
 ``scripts/clock_insertion.tcl`` (part of ``make views``) on the r24 final
 database with sign-off's slow, typical and fast extraction of it, one corner a
 session. The port loads and drives come from the r24 timing models that ``make
 views`` wrote, read by ``scripts/port_loads.py``, and the buffer distances and
 stubs from ``make check-port-boundary`` on r24. The port skew, hold, IR and
-power figures are from sign-off on r24, and the decap count from ``make
-decap-report`` on r24. The diode counts were read from the r16 final database
-in OpenROAD and were not read again.
+power figures are from sign-off on r24.
+
+Run r29 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` of commit
+81c8818 in a fresh clone. Its flow and ECO ran to the final database
+(``flow/results/ihp-sg13g2/howrah_pci/eco/6_final.odb``) and sign-off's
+extraction of it, and ``make views`` then failed as Views describes, so no
+views, no sign-off and none of the project's own checks ran in it. From that
+database and extraction we read the outline, pins and straps (``make
+integration-figures``), the decap (``make decap-report``), the scan chains
+(``make check-scan-shift``), the spare list (``make spares-report``), the port
+buffers and stubs (``make check-port-boundary``, which fails) and the diodes
+(counted by name in OpenROAD), in a build folder apart from r29's. The views,
+the insertion delays, the port loads of the Liberty models, the port skew,
+hold, IR and power were not read on r29 and keep r24's name.
 
 Sign-off on r10 failed its grid, routing and DRC checks (causes in its run
 record). Run r11, the clean build of 3644c4b with those fixed, gave SIGNOFF
@@ -432,5 +516,8 @@ PASS and passed the release bars (release 1.0). Run r15, the clean build of
 3000844 with the SRAM input diodes, gave SIGNOFF PASS and passed the release
 bars (release 1.1; runs/release_1_1.rst). Run r18, the clean build of
 df5675b with the port buffers and the decap, gave SIGNOFF PASS and passed the
-release bars (release 1.2; runs/release_1_2.rst). Run r25, the clean build of
-the release 1.3 commit, is recorded in runs/release_1_3.rst.
+release bars (release 1.2; runs/release_1_2.rst). Run r28, the clean build of
+the release 1.3 commit, gave SIGNOFF PASS and passed the release bars
+(runs/release_1_3.rst). The clean build of the release 1.4 commit is meant to
+rebuild r29's final database. Run r30, the clean build of the
+release commit, is recorded in runs/release_1_4.rst.
