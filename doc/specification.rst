@@ -459,7 +459,7 @@ Clocks and resets
 
 ``clk_core`` (7.5 ns) and ``clk_fabric`` (20 ns) are asynchronous. In mode
 ``shift`` both run at 40 ns. Every register is a scan flop on the rising edge.
-The figures in this section are from the final database of run r24 with
+The figures in this section are from the final database of run r31 with
 sign-off's extraction, mode ``func``, with the constraints' ``sg13g2_buf_4``
 driving the clock pins and no derates (``views/howrah_pci_insertion.rpt``),
 which is how sign-off measures the mean arrival. The integration notes give
@@ -537,12 +537,12 @@ The tree is now sized from the loads it drives, as follows.
   one such buffer for each part. The target is below the 0.3 ns budget, since
   the spread grows once the block is routed (0.192 ns at the tree and 0.272 ns
   routed on release 1.2).
-* Power. On the workload the tree, its trims and gates take 8.64 mW on r24,
-  against 18.68 mW in release 1.2 (runs/power_breakdown_r24.txt). The input
-  pins of the clock cells, which switched 20.3 pF a cycle, now switch 8.8 pF.
-  The cost is slew. Routed, the worst clock pin reaches 139.9 ps at the typical
-  corner (96.5 ps in release 1.2), since some leaves carry more wire than the
-  derivation allows, and sign-off's limit is 150 ps.
+* Power. On the workload the tree, its trims and gates take 10.49 mW on
+  r31, over the target of 10.0 mW (8.64 mW on release 1.3 and 18.68 mW on
+  release 1.2; runs/power_breakdown_r30.txt). The leaf moves and cuts leave
+  many leaves early, and the tree step trims 472 of them, where release 1.3
+  trimmed 226. The gain is slew: routed, the worst clock pin reaches 92.2 ps
+  at the typical corner (139.9 ps on release 1.3).
 
 The trees as built (run r24, cells from the port to a sink):
 
@@ -575,24 +575,25 @@ The trees as built (run r24, cells from the port to a sink):
      - 4, all ``sg13g2_buf_8``: the port's buffer, the tree builder's root,
        one of two fanout-split buffers and one of 16 leaves
 
-Before routing the trim left 0.204 ns at the slow corner, on estimated wires
-(226 leaf trims, one clock gate delayed). Routed, the spread grew to 0.315 ns
-(r22), so the ECO trims again on the extracted wires: each leaf whose
-registers all arrive more than ``ECO_SKEW_TARGET`` (0.27 ns) ahead of the
-latest gets an ``sg13g2_buf_4``, and the next pass reads the result
-(runs/r24_clock_power.rst).
+The table is release 1.3's. On release 1.4 the tree step also moved 60 leaf
+buffers, cut 44 leaves with 72 clones, upsized 74 tree buffers and trimmed
+472 leaves (run r31), and runs/power_breakdown_r30.txt lists the tree's
+cells by type and level. Before routing the trim left 0.180 ns at the slow
+corner, on estimated wires. Routed, the spread grew to 0.277 ns, and the ECO
+upsized seven tree buffers whose nets reached a sink at more than 145 ps and
+trimmed three leaves (Skew budget).
 
-Insertion delay at the registers (ns, run r24):
+Insertion delay at the registers (ns, run r31):
 
 ==============  ========  =====================================  ==========
 Clock           Corner    Minimum, mean, maximum                 Spread
 ==============  ========  =====================================  ==========
-``clk_core``    slow      2.077, 2.169, 2.342                    0.265
-``clk_core``    typical   1.288, 1.355, 1.457                    0.169
-``clk_core``    fast      0.841, 0.898, 0.979                    0.137
-``clk_fabric``  slow      0.534, 0.538, 0.542                    0.008
-``clk_fabric``  typical   0.334, 0.337, 0.340                    0.006
-``clk_fabric``  fast      0.225, 0.227, 0.229                    0.004
+``clk_core``    slow      2.151, 2.256, 2.405                    0.254
+``clk_core``    typical   1.343, 1.413, 1.508                    0.165
+``clk_core``    fast      0.897, 0.944, 1.015                    0.118
+``clk_fabric``  slow      0.540, 0.543, 0.546                    0.006
+``clk_fabric``  typical   0.337, 0.339, 0.342                    0.005
+``clk_fabric``  fast      0.225, 0.227, 0.230                    0.005
 ==============  ========  =====================================  ==========
 
 Clock gates are not counted as sinks, and the SRAM pins are given in Memories.
@@ -644,10 +645,24 @@ SRAMs (0.5 ns for ``clk_core``, 0.6 ns for ``clk_fabric``). The 300 ps is
 therefore the project's own limit, and it binds every register.
 The trim before routing aims at 0.18 ns because the spread grows once the
 design is routed (0.22 ns routed to 0.303 ns on r06, and 0.204 ns to 0.315 ns
-on r22), and the ECO's trim on the extracted wires aims at 0.27 ns. On r24
-the spread was 0.265 ns at the slow corner on sign-off's extraction, and the
-``clk_core`` registers on port paths lay within 0.172 ns of the mean
-(sign-off's port_skew_ns).
+on r22), and the ECO's trim on the extracted wires aims at 0.27 ns.
+
+On release 1.3 almost all of the growth lay on a few nets above the leaves
+that drive registers on both sides of the accumulator pair and detour round
+it at up to 2.5 times their half perimeter, and one such net and the slew it
+handed down gave the latest register 0.177 of its 0.193 ns. Leaf wire gave
+about 1 ps. The growth can't be taken out at the tree step: cutting those
+nets by clones moved 90 tree buffers off the tree builder's branch points and
+made the latest register 0.26 ns later (trial x10), and the global routes
+read the spread at 0.474 ns where routing gave 0.315 ns (trial x5). The ECO
+therefore upsizes the tree buffers of those nets (``ECO_CLOCK_SLEW``) and
+trims what is left on the extracted wires. On r31 the tree step left 0.180
+ns, routing took it to 0.277 ns, and the ECO upsized seven tree buffers and
+trimmed three leaves for 0.254 ns at the slow corner (0.165 ns typical, 0.118
+ns fast). The routing decides how much the ECO trims: r29, whose tree step
+was the same, routed to 0.343 ns and took 144 trims. The ``clk_core``
+registers on port paths lay within 0.136 ns of the mean (sign-off's
+port_skew_ns).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1100,22 +1115,23 @@ hierarchy: the three lanes, the sum tree, crossbar and issue, the accumulator
 pair, the output stage, the stream input and the bus, crossing and reset logic.
 Cells that synthesis or the flow left without a hierarchical name are counted
 in the distances but not in the naming. Sites added for a far cell take that
-cell's region, and those added for an SRAM pin count as unnamed. The final
-database of run RUN_FINAL holds 116 sites, 1,856 cells and 32,413 um2 (5.3%
-of the logic's cell area):
+cell's region, and those added for an SRAM pin count as unnamed. The
+accumulator pair's own logic lies in squares that the output stage holds
+most of. The final database of run r31 holds 111 sites, 1,776 cells and
+31,015 um2 (5.1% of the cell area), and the farthest logic cell lies 149.82
+um from the nearest inverter (``g_lane[0].u_norm_lane/_4175_``):
 
 =====================================  =============
 Region                                 Sites
 =====================================  =============
-lanes 0, 1 and 2                       15, 13 and 14
-sum tree                               2
-crossbar and issue                     9
-accumulator pair                       1
-output stage                           25
-stream input                           2
+lanes 0, 1 and 2                       14, 11 and 16
+sum tree                               4
+crossbar and issue                     8
+output stage                           26
+stream input                           1
 bus, crossing and reset                2
-no hierarchical name in the majority   33
-total                                  116
+no hierarchical name in the majority   29
+total                                  111
 =====================================  =============
 
 Pins
