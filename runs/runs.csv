@@ -55,3 +55,9 @@ r27-density,ef568ff (r27's GDS),3,the kit's density rules alone on the final GDS
 r28,29f5b9f,3,make signoff from a clean build without --record (68 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS: 32 checks, rebuilt and record included; all own checks pass; final database byte-equal to r27's; release 1.3"
 r28-release,29f5b9f (r28's build),3,make release on r28's build (20 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS at the release bars: 32 checks; 14 of 14 faults caught (faults check 765 s); release 1.3"
 r28-release-main,fc56552 (a copy of r28's build),3,signoff run --release -j 7 with main's configuration (20 min),0.084 (sign-off),0.000 (sign-off),0.079 (sign-off),0,0,"601,924","SIGNOFF PASS: 15 of 15 faults, the decap capacitance fault open_decap_cell included"
+x1-x12,trial clones of 6dd1de6 to eeece78,3,"tree-step and routed trials of spares, ties and clock leaves (runs/r29_release_1_4_trials.rst)",,,,,,,"x9 routed: setup +0.080, hold +0.080, skew 0.246 ns, clock pins 92.2 ps at typical, 42.67 mW, clock network 9.87 mW; check-fanout and port boundary failed"
+t1,f88d201,3,make signoff with --record (stopped in the ECO),-0.173 (flow),,,,,,ECO stalled with the clock gates moved; pass 3 stopped with EST-0104 on a fanout that counted antenna diodes
+r29,81c8818 (views and sign-off on fc44fc0),3,make signoff NUM_CORES=12 SIGNOFF_ARGS=--record,0.117 (sign-off),0.000 (sign-off),0.080 (sign-off),0,0,"614,283","SIGNOFF FAIL: 29 passed, rebuilt and faults failed (two faults picked spares); port boundary failed on 15 stubs; clock network 11.11 mW"
+r30-first,0221131,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record (stopped at global route),,,,,,,"EST-0104 in the repair, with the port diodes placed after the first global route"
+r30,59767e1,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record,0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF FAIL on rebuilt alone (release 1.3's views), 30 passed, faults 11 of 11; port boundary failed on 3 stubs (at most 11.0 fF); 43.10 mW, clock network 10.49 mW; views and runs/signoff.csv committed in f8842cb"
+r31,"59767e1, then f8842cb",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_4.rst)",0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF PASS: 32 checks, rebuilt and record included; final database and views byte-equal to r30's; port boundary failed on 3 stubs; release 1.4"
