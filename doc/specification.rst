@@ -1107,7 +1107,9 @@ repair have not yet begun:
   later. The 25 um below the limit is left to the length of a cluster (42 um),
   to legalisation and to the buffers that the tree and repair add.
 * Each cluster takes the free row segment nearest its site, ``a`` in the site's
-  row and ``b`` in the next, clear of fixed cells and the blocked channels. The
+  row and ``b`` in the next, clear of fixed cells, the blocked channels and a
+  band of 40 um (``PORT_BUFFER_SEARCH``) along the west and north edges, where
+  the input ports' buffers and diodes take the sites nearest their pins. The
   clusters are locked there, and detailed placement moves the logic off them.
 
 A site is named after the region whose cells are the most in its square, by
