@@ -103,7 +103,7 @@ runs that led to it, and runs/power_breakdown_r30.txt the power breakdown.
 | Spare cells (own report) | every logic cell within 150 um of each kind; none changed | 111 sites, farthest 149.8 um | r31 (`make spares-report`) |
 | Coverage | 90% of lines and branches | 100% and 99.54% | r31 |
 | Mutants | 85% and 70% | 96.7% and 80% | r31 |
-| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, spares, clock nets, floorplan, constraints, strict antenna, decap report, power breakdown) | pass | all pass | r31 |
+| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, spares, clock nets, floorplan, constraints, strict antenna, decap report, power breakdown) | pass | all pass but the port boundary check (**missed**, three stubs) | r31 |
 
 The flow estimates and extracts at sign-off's RC, and its final slack equals
 sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep every untouched wire; on r31 pass 1 upsized seven tree buffers, trimmed two leaves and took setup from -0.263 to +0.142 ns with 32 cells, pass 2 trimmed one more, and pass 3 changed nothing.
