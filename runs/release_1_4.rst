@@ -1,9 +1,10 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit f8842cb, built by run r31 (a clean ``make signoff`` of
-that commit) and judged at the release bars by run r31-release, both from
-``signoff`` version 1.6d. It puts spare cells into the base layers, so that a
+Release 1.4 is commit f8842cb, built by run r31 (``make signoff``'s steps in
+a fresh clone with an empty build folder, the last of them on that commit)
+and judged at the release bars by run r31-release, both from ``signoff``
+version 1.6d. It puts spare cells into the base layers, so that a
 later change of function can be made in the metal and via layers alone,
 shares the tie cells, holds the clock leaves to their derivation, and takes
 most of the constants out of the lanes' kept inverters. The outline, the lane
