@@ -502,7 +502,9 @@ bars (release 1.1; runs/release_1_1.rst). Run r18, the clean build of
 df5675b with the port buffers and the decap, gave SIGNOFF PASS and passed the
 release bars (release 1.2; runs/release_1_2.rst). Run r28, the clean build of
 the release 1.3 commit, gave SIGNOFF PASS and passed the release bars
-(runs/release_1_3.rst). Run r31, the clean build of the release 1.4 commit
-f8842cb, gave SIGNOFF PASS with a final database and views byte-equal to
-those of r30, which wrote the committed views, and run r31-release judged it
-at the release bars (runs/release_1_4.rst).
+(runs/release_1_3.rst). Run r31, the clean build of the release 1.4
+candidate f8842cb, gave SIGNOFF PASS with a final database and views
+byte-equal to those of r30, which wrote the committed views. Run r31-release
+failed the release bars on one fault, whose clean copy fails the port
+boundary check, so release 1.4 is not cut and these notes describe its
+candidate (runs/release_1_4.rst).

@@ -1,10 +1,19 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit f8842cb, built by run r31 (``make signoff``'s steps in
-a fresh clone with an empty build folder, the last of them on that commit)
-and judged at the release bars by run r31-release, both from ``signoff``
-version 1.6d. It puts spare cells into the base layers, so that a
+The candidate for release 1.4 is commit f8842cb, built by run r31 (``make
+signoff``'s steps in a fresh clone with an empty build folder, the last of
+them on that commit) and judged at the release bars by run r31-release, both
+from ``signoff`` version 1.6d. r31 gave SIGNOFF PASS. r31-release gave
+SIGNOFF FAIL on faults alone, 16 of 17: the clean copy of the
+``moved_port_buffer`` fault fails ``check-port-boundary``, which misses on
+three stubs on this database (below), so the fault has no clean pass::
+
+    ERROR faults       16 of 17 items passed, 579 s
+            error moved_port_buffer: the command fails without the fault: make[1]: *** [scripts/checks.mk:108: check-port-boundary] Error 1
+
+Release 1.4 is therefore not cut, and release 1.3 stays the signed-off
+release. It puts spare cells into the base layers, so that a
 later change of function can be made in the metal and via layers alone,
 shares the tie cells, holds the clock leaves to their derivation, and takes
 most of the constants out of the lanes' kept inverters. The outline, the lane

@@ -60,4 +60,5 @@ t1,f88d201,3,make signoff with --record (stopped in the ECO),-0.173 (flow),,,,,,
 r29,81c8818 (views and sign-off on fc44fc0),3,make signoff NUM_CORES=12 SIGNOFF_ARGS=--record,0.117 (sign-off),0.000 (sign-off),0.080 (sign-off),0,0,"614,283","SIGNOFF FAIL: 29 passed, rebuilt and faults failed (two faults picked spares); port boundary failed on 15 stubs; clock network 11.11 mW"
 r30-first,0221131,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record (stopped at global route),,,,,,,"EST-0104 in the repair, with the port diodes placed after the first global route"
 r30,59767e1,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record,0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF FAIL on rebuilt alone (release 1.3's views), 30 passed, faults 11 of 11; port boundary failed on 3 stubs (at most 11.0 fF); 43.10 mW, clock network 10.49 mW; views and runs/signoff.csv committed in f8842cb"
-r31,"59767e1, then f8842cb",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_4.rst)",0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF PASS: 32 checks, rebuilt and record included; final database and views byte-equal to r30's; port boundary failed on 3 stubs; release 1.4"
+r31,"59767e1, then f8842cb",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_4.rst)",0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF PASS: 32 checks, rebuilt and record included; final database and views byte-equal to r30's; port boundary failed on 3 stubs; candidate for release 1.4"
+r31-release,f8842cb (r31's build),3,make release on r31's build (about 20 min),0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF FAIL on faults alone, 16 of 17: moved_port_buffer's clean copy fails check-port-boundary (three stubs over 10 fF); release 1.4 not cut"

@@ -16,17 +16,19 @@ routing on Metal2 to Metal5.
 
 ## Status
 
-**Release 1.4 is cut from commit f8842cb.** Run r31 is a clean build in a
-fresh clone with an empty build folder: the steps of `make signoff` at
-NUM_CORES=7, the flow, extraction and views on 59767e1 and the sign-off run
-on f8842cb, which adds only r30's views and runs/signoff.csv to it
-(runs/release_1_4.rst). It ends in **SIGNOFF PASS** with 32 checks passing
+**Release 1.4 is not cut.** Its candidate is commit f8842cb. Run r31 is a
+clean build in a fresh clone with an empty build folder: the steps of `make
+signoff` at NUM_CORES=7, the flow, extraction and views on 59767e1 and the
+sign-off run on f8842cb, which adds only r30's views and runs/signoff.csv to
+it (runs/release_1_4.rst). It ends in **SIGNOFF PASS** with 32 checks passing
 (frozen and levels not applicable), rebuilt and record included, and every
 own check passes but the port boundary check (below). Its final database and
 views equal those of r30, the same build with `--record` that wrote the
-committed views and runs/signoff.csv, byte for byte. Run r31-release, `make release` on r31's build, gives
-**SIGNOFF PASS** at the release bars: nothing is open, and FAULTS_PENDING faults
-are caught, the release-only ones included. Only SIGNOFF PASS from the
+committed views and runs/signoff.csv, byte for byte. Run r31-release, `make
+release` on r31's build, gives **SIGNOFF FAIL** on faults alone, 16 of 17
+caught: the clean copy of the `moved_port_buffer` fault fails
+`check-port-boundary`, which misses on three stubs (below), so that fault has
+no clean pass. Release 1.3 (29f5b9f) stays the signed-off release. Only SIGNOFF PASS from the
 machine's `signoff` command counts as signed off; the project needs that
 command and does not reproduce its checks. signoff/pending holds one project
 row, `lock_cells`: the locked limits plan 62,000 cells, twice the
@@ -35,7 +37,7 @@ requirements' "about 31,000", so the size check allows 93,000 (the design has
 design; the locked file is left as it is. The testbench and its cases are
 locked too, and pass unchanged.
 
-Release 1.4 puts spare cells into the base layers, so that a later change of
+The release 1.4 candidate puts spare cells into the base layers, so that a later change of
 function can be made in the metal and via layers alone, and holds the clock
 leaves to their derivation:
 
@@ -74,10 +76,10 @@ was 9.3 fF. The port diodes now go in before the repair's hold cells, which
 took run r29's 15 misses down to these three; why the three still route
 longer was not found.
 
-Every figure below is from r31 (commit f8842cb), the clean build of the release
-commit, whose final database equals r30's, the build with `--record` that
+Every figure below is from r31 (commit f8842cb), the clean build of the
+candidate commit, whose final database equals r30's, the build with `--record` that
 wrote the committed views and runs/signoff.csv. runs/signoff_excerpt.txt is
-r31-release's output, runs/release_1_4.rst the release record with the
+r31-release's output, runs/release_1_4.rst the record of the candidate with the
 before-and-after table, runs/r29_release_1_4_trials.rst the trials and failed
 runs that led to it, and runs/power_breakdown_r30.txt the power breakdown.
 
@@ -108,7 +110,7 @@ runs that led to it, and runs/power_breakdown_r30.txt the power breakdown.
 The flow estimates and extracts at sign-off's RC, and its final slack equals
 sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep every untouched wire; on r31 pass 1 upsized seven tree buffers, trimmed two leaves and took setup from -0.263 to +0.142 ns with 32 cells, pass 2 trimmed one more, and pass 3 changed nothing.
 
-CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on f8842cb, the release commit,
+CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on f8842cb, the candidate commit,
 (4 minutes 2 seconds).
 
 ### Open, not checked, or left to the chip
@@ -167,12 +169,12 @@ the chip top uses them.
 
 ## Releases
 
-| | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+| | Release 1.4 candidate | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|
 | Commit | f8842cb | 29f5b9f | df5675b | 3000844 | 3644c4b |
 | Build | run r31: `make signoff`'s steps at NUM_CORES=7 in a fresh clone, empty build folder, flow on 59767e1, sign-off on f8842cb (r30, `make signoff` with `--record` of 59767e1, before it) | run r28: `make signoff NUM_CORES=8` of 29f5b9f, the same | run r18, the same | run r15, the same | run r11, the same |
 | Release bars | run r31-release: `make release` on r31's build | run r28-release | run r18-release | run r15-release | run r11-release |
-| Verdict | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
+| Verdict | r31 SIGNOFF PASS; r31-release SIGNOFF FAIL, faults 16 of 17; not cut | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
 | Hand-off views | those of r30, committed in views/, rebuilt by r31 | those of r24 | those of r16 | those of r15 | those of r11 |
 | Record | runs/release_1_4.rst | runs/release_1_3.rst | runs/release_1_2.rst | runs/release_1_1.rst | runs/release_1_0.rst |
 | Open | the `lock_cells` row on the limits; the clock network's 10.0 mW target; the items listed under Status above | as 1.4, without spares, with the clock pins at 139.9 ps and the clock network at 8.64 mW | as 1.3, with the release 1.2 tree (clock network 18.68 mW) | port loads up to 243 fF and no decap | as 1.1, and the antenna input found after it |
