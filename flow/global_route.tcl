@@ -6,10 +6,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# The input ports' diodes go in before the first global route and stay where
-# they are legalised, so that the hold cells that the repair puts behind the
-# port buffers take other sites. Placed after the repair, 15 diodes of the
-# stream inputs landed up to 40 um from their buffers and the stubs routed at
-# up to 18.2 fF (run r29). Placed after the first global route, the repair
-# stopped with EST-0104 (run r30).
+# Every input port's diode is placed with its buffer before global placement
+# (flow/port_buffers.tcl), in the site beside it. Placed here by legalising
+# a diode onto its buffer's site, the diodes of the stream inputs landed 20
+# to 28 um beyond their buffers, since the port buffers fill the rows along
+# the edge, and three stubs routed over 10 fF (run r31); placed after the
+# repair, 15 did (run r29). This step only counts them, and places a diode
+# for any input that has none.
 source $::env(FLOW_SCRIPTS)/port_diodes.tcl

@@ -14,6 +14,8 @@ set ::search [ord::microns_to_dbu $::env(PORT_BUFFER_SEARCH)]
 
 set clock_masters [dict create clk_core sg13g2_buf_16 clk_fabric sg13g2_buf_8]
 set data_master sg13g2_buf_4
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
 
 # Free places
 # Rows by height, and the spans that port buffers already hold in each row.
@@ -122,17 +124,35 @@ foreach entry $ports {
   set master [[ord::get_db] findMaster $master_name]
   set width [$master getWidth]
   set height [$master getHeight]
-  set place [nearest_place $side $pin_x $pin_y $width $height]
+  # A data input's diode takes the site beside its buffer, on the pin's side
+  # where the row allows, so that the stub runs from the pin past the diode
+  # to the buffer and nowhere else. A clock port's diode waits for global
+  # routing (flow/port_diodes.tcl), since the tree builder takes a second
+  # load on the port's net for a sink of its own and stops on the dont-touch
+  # buffer (ODB-0370).
+  set input [expr {[$port getIoType] eq "INPUT" && ![dict exists $clock_masters $name]}]
+  set diode_width [expr {$input ? [$diode_master getWidth] : 0}]
+  set place [nearest_place $side $pin_x $pin_y [expr {$width + $diode_width}] $height]
   if {$place eq ""} {
     error "no free place within $::env(PORT_BUFFER_SEARCH) um of port $name"
   }
   lassign $place distance x y orient
+  set buffer_x [expr {$side eq "east" ? $x : $x + $diode_width}]
+  set diode_x [expr {$side eq "east" ? $x + $width : $x}]
 
   set buffer [odb::dbInst_create $block $master port_buffer_$label]
   $buffer setOrient $orient
-  $buffer setLocation $x $y
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus FIRM
-  dict lappend ::taken $y [list $x [expr {$x + $width}]]
+  dict lappend ::taken $y [list $x [expr {$x + $width + $diode_width}]]
+  if {$input} {
+    set diode [odb::dbInst_create $block $diode_master port_diode_[string map {[ _ ] _} $name]]
+    $diode setOrient $orient
+    $diode setLocation $diode_x $y
+    $diode setPlacementStatus FIRM
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
   if {[$port getIoType] eq "INPUT"} {
     set inner [odb::dbNet_create $block port_buffer_${label}_net]
     $inner setSigType [$net getSigType]
@@ -161,7 +181,7 @@ foreach entry $ports {
   puts [format "Port buffer %-22s %-5s %s at (%.2f, %.2f), %.2f um from the pin" $name $side $master_name \
     [microns $x] [microns $y] [microns $distance]]
 }
-puts "Port buffers: $added"
+puts "Port buffers: $added, with $diodes input diodes beside them"
 if {[llength $unread]} {
   puts "Input ports that reach no cell: $unread"
 }
