@@ -85,10 +85,11 @@ export PORT_BUFFER_SEARCH = 40
 # builder spaces its buffers by its own characterization of those cells.
 # With sg13g2_buf_4 in the tree, nets of up to 171 fF routed at 284 ps of slew
 # and the register skew grew from 0.192 ns at the tree to 0.463 ns routed
-# (r20). The trim at the leaves uses sg13g2_buf_4, whose delay varies less
-# with its load than the leaf buffer's: with sg13g2_buf_2 the trim overshot the
-# latest register and ran away on the gated RTL's placement (0.335 ns against
-# 0.192 ns).
+# (r20). CLOCK_TRIM_BUFFER is offered to the tree builder; the trim at the
+# leaves (flow/cts.tcl) takes the smallest buffer of CLOCK_DRIVE_LOADS that
+# carries its registers. With sg13g2_buf_2 on every trim, whatever its load,
+# the trim overshot the latest register and ran away on the gated RTL's
+# placement (0.335 ns against 0.192 ns).
 export CLOCK_LEAF_BUFFER = sg13g2_buf_2
 export CLOCK_TREE_BUFFER = sg13g2_buf_8
 export CLOCK_ROOT_BUFFER = sg13g2_buf_8

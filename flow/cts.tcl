@@ -211,6 +211,24 @@ proc pin_capacitance {pin} {
   }
   return [expr {1000.0 * [tcl::mathfunc::max {*}$values]}]
 }
+# Smallest buffer of CLOCK_DRIVE_LOADS that carries these input pins and
+# their wire from a driver at the point given
+proc drive_for {pins point} {
+  set points [list $point]
+  set load 0.0
+  foreach pin $pins {
+    lappend points [lrange [$pin getAvgXY] 1 2]
+    set load [expr {$load + [pin_capacitance $pin]}]
+  }
+  set load [expr {$load + 0.19 * 1.2 * [ord::dbu_to_microns [half_perimeter $points]]}]
+  dict for {cell capacity} $::env(CLOCK_DRIVE_LOADS) {
+    if {$load <= $capacity} {
+      return $cell
+    }
+  }
+  return [lindex [dict keys $::env(CLOCK_DRIVE_LOADS)] end]
+}
+
 set upsized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -301,84 +319,111 @@ foreach x [lsort -integer [dict keys $columns]] {
 estimate_parasitics -placement
 
 # SUBTREE TRIM
-# A clock gate whose registers all arrive more than CLOCK_SKEW_TARGET ahead
+# A cell of the tree whose registers arrive more than CLOCK_SKEW_TARGET ahead
 # of the latest register is delayed as a whole, by a delay cell in front of
-# its clock pin, so that one cell does the work of a trim buffer at each of
-# its leaves. The shift never takes the gate's latest register past the
-# latest of the block.
-proc clock_gate_above {sink} {
+# its clock input, so that one cell does the work of a trim buffer at each of
+# the leaves below it. The highest such cell on each path is taken, clock
+# gates and the tree builder's buffers alike, and the shift never takes the
+# latest register below it past the latest of the block. Done for clock
+# gates alone, 918 of the 993 ungated registers kept a trim buffer of their
+# own at the full clock rate, which made 2.85 of the clock network's 10.49 mW
+# (run r31).
+proc clock_cells_above {sink} {
+  set cells {}
   set net [$sink getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
+    if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
-      return $inst
-    }
-    set input [$inst findITerm A]
+    if {[string match port_buffer_* [$inst getName]]} break
+    set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
-      return ""
+      set input [$inst findITerm A]
     }
+    if {$input eq "NULL"} break
+    lappend cells $inst
     set net [$input getNet]
   }
-  return ""
+  return $cells
 }
 
-set gate_delays [dict create sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.12]
+set subtree_delays [dict create sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_2 0.12]
+set subtree_shifted 0
 set gate_shifted 0
 for {set pass 0} {$pass < 6} {incr pass} {
   lassign [::clock_arrival::measure clk_core] name pins means
   set latest 0.0
   set spans [dict create]
+  set above [dict create]
   dict for {pin corners} $pins {
     set time [expr {[dict get $corners $corner] * 1e9}]
     set latest [expr {max($latest, $time)}]
-    set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
-    if {$gate eq ""} continue
-    if {![dict exists $spans $gate]} {
-      dict set spans $gate [list $time $time]
+    set cells [clock_cells_above [sta::sta_to_db_pin $pin]]
+    set count [llength $cells]
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [lindex $cells $index]
+      if {![dict exists $spans $cell]} {
+        dict set spans $cell [list $time $time]
+        dict set above $cell [lrange $cells [expr {$index + 1}] end]
+      }
+      lassign [dict get $spans $cell] low high
+      dict set spans $cell [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
     }
-    lassign [dict get $spans $gate] low high
-    dict set spans $gate [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
   }
   set floor [expr {$latest - $::env(CLOCK_SKEW_TARGET)}]
+  set order [lsort -integer -index 1 [lmap cell [dict keys $spans] {list $cell [llength [dict get $above $cell]]}]]
+  set delayed [dict create]
   set added 0
-  dict for {gate span} $spans {
-    lassign $span low high
-    if {$low >= $floor} continue
-    set room [expr {min($floor - $low + 0.03, $latest - $high)}]
-    set cell ""
-    dict for {candidate delay} $gate_delays {
-      if {$cell eq "" && $delay <= $room} {
-        set cell $candidate
+  foreach entry $order {
+    set cell [lindex $entry 0]
+    set blocked 0
+    foreach higher [dict get $above $cell] {
+      if {[dict exists $delayed $higher]} {
+        set blocked 1
+        break
       }
     }
-    if {$cell eq ""} continue
-    lassign [$gate getLocation] x y
-    set delay [place_cell $cell clk_core_gate_delay_$gate_shifted $x $y]
-    set net [clock_net clk_core_gate_delay_net_$gate_shifted]
-    set clock_pin [$gate findITerm CLK]
+    if {$blocked} continue
+    lassign [dict get $spans $cell] low high
+    if {$low >= $floor} continue
+    set room [expr {min($floor - $low + 0.03, $latest - $high)}]
+    set master ""
+    dict for {candidate delay} $subtree_delays {
+      if {$master eq "" && $delay <= $room} {
+        set master $candidate
+      }
+    }
+    if {$master eq ""} continue
+    set clock_pin [$cell findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$cell findITerm A]
+    } else {
+      incr gate_shifted
+    }
+    lassign [$cell getLocation] x y
+    set delay [place_cell $master clk_core_subtree_delay_$subtree_shifted $x $y]
+    set net [clock_net clk_core_subtree_delay_net_$subtree_shifted]
     [$delay findITerm A] connect [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $net
     [$delay findITerm X] connect $net
-    incr gate_shifted
+    dict set delayed $cell 1
+    incr subtree_shifted
     incr added
   }
   estimate_parasitics -placement
-  puts [format "Subtree trim pass %d: latest %.3f ns, %d clock gates delayed" $pass $latest $added]
+  puts [format "Subtree trim pass %d: latest %.3f ns, %d subtrees delayed" $pass $latest $added]
   if {$added == 0} break
 }
-puts "Clock gates delayed for skew: $gate_shifted"
+puts "Subtrees delayed for skew: $subtree_shifted, $gate_shifted of them at a clock gate"
 
 # REGISTER SKEW TRIM
 # The tree builder leaves the registers of the output stage, which sit on
 # both sides of the accumulator pair, and the ungated registers spread over
 # about 0.37 ns at the slow corner. Each leaf net whose registers all arrive
 # more than CLOCK_SKEW_TARGET ahead of the latest register gets a buffer in
-# front of those registers, and the pass repeats on the new arrivals. A leaf
+# front of those registers, the smallest that carries them (drive_for), and
+# the pass repeats on the new arrivals. A leaf
 # that the buffer would take past the latest register is left alone, since
 # otherwise each pass moves the latest arrival and the trim runs away (1,234
 # trims and 0.256 ns on the first placement of the gated RTL). The buffer's
@@ -420,7 +465,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set points [lmap sink [dict get $leaf_sinks $net] {list {*}[lrange [$sink getAvgXY] 1 2] $sink}]
     foreach part [cut_by_span $points $leaf_span] {
       lassign [middle $part] x y
-      set buffer [place_cell $::env(CLOCK_TRIM_BUFFER) clk_core_trim_$trimmed $x $y]
+      set buffer [place_cell [drive_for [lmap point $part {lindex $point 2}] [list $x $y]] clk_core_trim_$trimmed $x $y]
       set leaf [clock_net clk_core_trim_net_$trimmed]
       foreach point $part {
         [lindex $point 2] disconnect

@@ -220,6 +220,8 @@ foreach inst $instances {
       add sram_parts $part $power($name)
     } elseif {[string match clk_core_trim_* $name]} {
       classify $name "trim buffers"
+    } elseif {[string match clk_core_subtree_delay_* $name]} {
+      classify $name "subtree delays"
     } elseif {[string match clk_split_* $name]} {
       classify $name "fanout-split buffers"
     } elseif {[string match sg13g2_slgcp_* $cell]} {
@@ -441,7 +443,7 @@ lappend lines ""
 lappend lines "CLOCK NETWORK" $columns
 set clock_classes {}
 foreach key {"port buffer clk_core" "port buffer clk_fabric" "SRAM branch" "tree builder" "trim buffers"
-    "fanout-split buffers" "balancing delay cells" "clock gates" "other clock cells"} {
+    "subtree delays" "fanout-split buffers" "balancing delay cells" "clock gates" "other clock cells"} {
   if {![info exists classes($key)]} continue
   lappend clock_classes $key
   row $key $classes($key)
