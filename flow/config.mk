@@ -176,8 +176,11 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 export ECO_SETUP_MARGIN = 0.1
 
 # A pass also repairs a block whose setup slack, in ns at any corner, is
-# below release 1.3's +0.084 ns (trial x9 stopped at +0.080 ns).
+# below release 1.3's +0.084 ns (trial x9 stopped at +0.080 ns), or whose hold
+# slack is below release 1.3's +0.079 ns (trial y1 stopped at +0.067 ns, with
+# no limit missed after the first pass's clock changes).
 export ECO_SETUP_FLOOR = 0.085
+export ECO_HOLD_FLOOR = 0.08
 export ECO_HOLD_MARGIN = 0.08
 
 # The ECO also trims the leaves of clk_core whose registers all arrive more

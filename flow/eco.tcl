@@ -71,14 +71,14 @@ foreach net [$block getNets] {
   }
 }
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $fanout_misses}]
-# Setup below ECO_SETUP_FLOOR counts as a miss too, so that the block keeps
-# the setup margin of the release before it.
+# Setup below ECO_SETUP_FLOOR and hold below ECO_HOLD_FLOOR count as misses
+# too, so that the block keeps the margins of the release before it.
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   if {[sta::worst_slack_scene $scene max] * 1e9 < $::env(ECO_SETUP_FLOOR)} {
     incr misses
   }
-  if {[sta::worst_slack_scene $scene min] < 0} {
+  if {[sta::worst_slack_scene $scene min] * 1e9 < $::env(ECO_HOLD_FLOOR)} {
     incr misses
   }
 }
