@@ -432,9 +432,9 @@ Antennas
 --------
 
 Each of the 100 input ports that reaches a cell has an ``sg13g2_antennanp``
-diode beside the port's own buffer, placed by the flow before its last global
-route, so a long wire of the top into such a port meets a diode at the block's
-edge. The other 25 inputs (``ahb_htrans[0]`` and 24 unused ``ahb_hwdata`` bits)
+diode beside the port's own buffer, placed with the buffer before global
+placement (the two clock ports' diodes at the first global route), so a long
+wire of the top into such a port meets a diode at the block's edge. The other 25 inputs (``ahb_htrans[0]`` and 24 unused ``ahb_hwdata`` bits)
 reach no gate inside the block.
 
 Every SRAM input that logic drives (384 pins: addresses, write data, enables)

@@ -459,7 +459,7 @@ Clocks and resets
 
 ``clk_core`` (7.5 ns) and ``clk_fabric`` (20 ns) are asynchronous. In mode
 ``shift`` both run at 40 ns. Every register is a scan flop on the rising edge.
-The figures in this section are from the final database of run r31 with
+The figures in this section are from the final database of run r32 with
 sign-off's extraction, mode ``func``, with the constraints' ``sg13g2_buf_4``
 driving the clock pins and no derates (``views/howrah_pci_insertion.rpt``),
 which is how sign-off measures the mean arrival. The integration notes give
@@ -497,8 +497,8 @@ The tree is now sized from the loads it drives, as follows.
   about 770 um. The tree builder's nets above the leaves run several hundred
   um, and with ``sg13g2_buf_4`` in the tree some of them routed at 171 fF and
   284 ps (run r20), so ``sg13g2_buf_8`` drives every level above the leaves
-  and ``sg13g2_buf_4`` serves as the trim buffer, where it drives at most
-  eight registers of one leaf.
+  and a trim buffer, which drives at most eight registers of one leaf, is
+  sized by its load as the tree's buffers are (Drive, below).
 * Levels. 3,261 registers in groups of eight need 408 leaves, 51, 7 and 1
   buffers above them, so four levels of fanout below the port's buffer. The
   runs are longer than a buffer drives, since ``clk_core`` enters at the west
@@ -529,20 +529,31 @@ The tree is now sized from the loads it drives, as follows.
   the extracted wires (``ECO_CLOCK_SLEW``).
 * Trim. Each clock gate's subtree is built apart, and the subtrees and the
   ungated registers reach their leaves at different depths. ``flow/cts.tcl``
-  first delays, as a whole, each clock gate whose registers all arrive more
-  than ``CLOCK_SKEW_TARGET`` (0.18 ns) ahead of the latest register, by a
-  delay cell in front of the gate. Then each leaf whose registers all arrive
-  that early gets an ``sg13g2_buf_4`` of its own amid its registers, unless
-  that would take it past the latest register. A leaf wider than 120 um gets
-  one such buffer for each part. The target is below the 0.3 ns budget, since
+  first delays, as a whole, the highest cell of the tree, clock gate or
+  buffer, whose registers all arrive more than ``CLOCK_SKEW_TARGET`` (0.18
+  ns) ahead of the latest register, by a delay cell in front of its clock
+  input, unless that would take its latest register past the block's. One
+  cell then does the work of a trim buffer at each leaf below it. Then each
+  leaf whose registers all arrive that early gets a buffer of its own amid
+  its registers, the smallest of the Drive step's cells that carries them,
+  unless that would take it past the latest register. A leaf wider than 120
+  um gets one such buffer for each part. Release 1.4's candidate delayed
+  only clock gates as a whole, and trimmed 472 leaves with an
+  ``sg13g2_buf_4`` each, 918 of the 993 ungated registers among them, at
+  the full clock rate (run r31). The target is below the 0.3 ns budget, since
   the spread grows once the block is routed (0.192 ns at the tree and 0.272 ns
   routed on release 1.2).
-* Power. On the workload the tree, its trims and gates take 10.49 mW on
-  r31, over the target of 10.0 mW (8.64 mW on release 1.3 and 18.68 mW on
-  release 1.2; runs/power_breakdown_r30.txt). The leaf moves and cuts leave
-  many leaves early, and the tree step trims 472 of them, where release 1.3
-  trimmed 226. The gain is slew: routed, the worst clock pin reaches 92.2 ps
-  at the typical corner (139.9 ps on release 1.3).
+* Power. On the workload the tree, its trims and gates take 8.80 mW on r32,
+  within the target of 10.0 mW (8.64 mW on release 1.3 and 18.68 mW on
+  release 1.2; runs/power_breakdown_r32.txt). The tree step delayed 19
+  subtrees and trimmed 122 leaves, whose cells take 0.29 mW. The earlier
+  candidate of release 1.4, which delayed only clock gates as a whole and
+  gave every trim an ``sg13g2_buf_4``, trimmed 472 leaves for 2.85 mW and
+  drew 10.49 mW (run r31, runs/power_breakdown_r30.txt). The leaf moves and
+  cuts cost power in the tree builder's buffers, whose leaves now drive
+  their registers themselves (6.77 mW against 6.27 mW on release 1.3), and
+  buy slew: routed, the worst clock pin reaches 91.4 ps at the typical
+  corner (139.9 ps on release 1.3).
 
 The trees as built (run r24, cells from the port to a sink):
 
@@ -575,25 +586,25 @@ The trees as built (run r24, cells from the port to a sink):
      - 4, all ``sg13g2_buf_8``: the port's buffer, the tree builder's root,
        one of two fanout-split buffers and one of 16 leaves
 
-The table is release 1.3's. On release 1.4 the tree step also moved 60 leaf
-buffers, cut 44 leaves with 72 clones, upsized 74 tree buffers and trimmed
-472 leaves (run r31), and runs/power_breakdown_r30.txt lists the tree's
-cells by type and level. Before routing the trim left 0.180 ns at the slow
-corner, on estimated wires. Routed, the spread grew to 0.277 ns, and the ECO
-upsized seven tree buffers whose nets reached a sink at more than 145 ps and
-trimmed three leaves (Skew budget).
+The table is release 1.3's. On release 1.4 the tree step also moved 72 leaf
+buffers, cut 48 leaves with 71 clones, upsized 75 tree buffers, delayed 19
+subtrees and trimmed 122 leaves (run r32), and runs/power_breakdown_r32.txt
+lists the tree's cells by type and level. Before routing the trim left 0.180
+ns at the slow corner, on estimated wires. Routed, the spread grew to 0.295
+ns, and the ECO upsized ten tree buffers whose nets reached a sink at more
+than 145 ps and trimmed four leaves (Skew budget).
 
-Insertion delay at the registers (ns, run r31):
+Insertion delay at the registers (ns, run r32):
 
 ==============  ========  =====================================  ==========
 Clock           Corner    Minimum, mean, maximum                 Spread
 ==============  ========  =====================================  ==========
-``clk_core``    slow      2.151, 2.256, 2.405                    0.254
-``clk_core``    typical   1.343, 1.413, 1.508                    0.165
-``clk_core``    fast      0.897, 0.944, 1.015                    0.118
-``clk_fabric``  slow      0.540, 0.543, 0.546                    0.006
-``clk_fabric``  typical   0.337, 0.339, 0.342                    0.005
-``clk_fabric``  fast      0.225, 0.227, 0.230                    0.005
+``clk_core``    slow      1.964, 2.084, 2.191                    0.227
+``clk_core``    typical   1.229, 1.312, 1.407                    0.178
+``clk_core``    fast      0.814, 0.880, 0.971                    0.157
+``clk_fabric``  slow      0.536, 0.547, 0.556                    0.020
+``clk_fabric``  typical   0.335, 0.342, 0.348                    0.013
+``clk_fabric``  fast      0.225, 0.230, 0.234                    0.009
 ==============  ========  =====================================  ==========
 
 Clock gates are not counted as sinks, and the SRAM pins are given in Memories.
@@ -656,13 +667,13 @@ nets by clones moved 90 tree buffers off the tree builder's branch points and
 made the latest register 0.26 ns later (trial x10), and the global routes
 read the spread at 0.474 ns where routing gave 0.315 ns (trial x5). The ECO
 therefore upsizes the tree buffers of those nets (``ECO_CLOCK_SLEW``) and
-trims what is left on the extracted wires. On r31 the tree step left 0.180
-ns, routing took it to 0.277 ns, and the ECO upsized seven tree buffers and
-trimmed three leaves for 0.254 ns at the slow corner (0.165 ns typical, 0.118
-ns fast). The routing decides how much the ECO trims: r29, whose tree step
-was the same, routed to 0.343 ns and took 144 trims. The ``clk_core``
-registers on port paths lay within 0.136 ns of the mean (sign-off's
-port_skew_ns).
+trims what is left on the extracted wires. On r32 the tree step left 0.180
+ns, routing took it to 0.295 ns, and the ECO upsized ten tree buffers and
+trimmed four leaves for 0.227 ns at the slow corner (0.178 ns typical, 0.157
+ns fast). The routing decides how much the ECO trims: trial y3, with r32's
+tree step on r31's placement, routed to 0.322 ns and took 44 trims, and r29
+routed to 0.343 ns and took 144. The ``clk_core`` registers on port paths
+lay within 0.077 ns of the mean (sign-off's port_skew_ns).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -828,7 +839,15 @@ repair and routing do inside the block. ``flow/port_buffers.tcl`` finds the
 ports by query once the pins are placed, before global placement, and puts
 each buffer on the free sites nearest its pin, where it is fixed. An input
 buffer takes every load of its port and an output buffer drives its port
-alone. Each input port's antenna diode sits beside its buffer.
+alone. Each data, reset and control input's antenna diode is placed with
+its buffer, in the site beside it on the pin's side, so that the stub runs
+from the pin past the diode to the buffer. Legalised onto its buffer's site
+at global routing instead, as up to release 1.4's candidate, a diode of the
+stream inputs landed 20 to 28 um beyond its buffer, since the buffers fill
+the rows along the west edge, and three stubs routed at up to 11.0 fF (run
+r31). The two clock ports get their diodes at global routing, since the tree
+builder takes a second load on a clock port's net for a sink of its own and
+stops on the dont-touch buffer.
 
 ==========================  ==================  ====================================
 Ports                       Buffer              Pin capacitance of the buffer (slow)
@@ -1119,21 +1138,25 @@ Cells that synthesis or the flow left without a hierarchical name are counted
 in the distances but not in the naming. Sites added for a far cell take that
 cell's region, and those added for an SRAM pin count as unnamed. The
 accumulator pair's own logic lies in squares that the output stage holds
-most of. The final database of run r31 holds 111 sites, 1,776 cells and
-31,015 um2 (5.1% of the cell area), and the farthest logic cell lies 149.82
-um from the nearest inverter (``g_lane[0].u_norm_lane/_4175_``):
+most of. The final database of run r32 holds 115 sites, 1,840 cells and
+32,133 um2 (5.3% of the cell area), and the farthest logic cell lies 144.60
+um from the nearest inverter (``g_lane[0].u_norm_lane/_4164_``). No site is
+named after the stream input on r32: its cells lie in squares that cells
+without a hierarchical name hold most of, and every one of them has a spare
+of each kind within the 150 um, as the report shows for every logic cell
+(r31 had one such site):
 
 =====================================  =============
 Region                                 Sites
 =====================================  =============
-lanes 0, 1 and 2                       14, 11 and 16
-sum tree                               4
-crossbar and issue                     8
+lanes 0, 1 and 2                       13, 13 and 15
+sum tree                               3
+crossbar and issue                     9
 output stage                           26
-stream input                           1
+stream input                           0
 bus, crossing and reset                2
-no hierarchical name in the majority   29
-total                                  111
+no hierarchical name in the majority   34
+total                                  115
 =====================================  =============
 
 Pins
@@ -1184,8 +1207,8 @@ does by default. We share them:
   deletes the rest. The spares' tie cells follow the same rule.
 
 The synthesised netlist of this release has 4,207 constant pins. After the
-sharing, 861 tie cells hold them (123 low, 738 high), and the 3,346 deleted
-cells (24,284 um2) leave their row sites to the decap.
+sharing on r32, 846 tie cells hold them (123 low, 723 high), and the 3,361
+deleted cells (24,393 um2) leave their row sites to the decap.
 
 Repair and ECO margins
 ----------------------
@@ -1215,8 +1238,14 @@ Setting                   Value     Gap it covers
 ``ECO_SETUP_MARGIN``      0.1 ns    a pass's routing moved setup by 0.045 ns (+0.075 repaired,
                                     +0.030 routed), and by 0.15 ns where pin swaps rerouted a net
                                     round the accumulators (eco_inc3 of r09)
-``ECO_HOLD_MARGIN``       0.05 ns   a pass's routing moved hold by 0.033 ns (+0.052 repaired,
-                                    +0.019 routed, exp1 of r09)
+``ECO_HOLD_MARGIN``       0.08 ns   a pass's routing moved hold by 0.033 ns (+0.052 repaired,
+                                    +0.019 routed, exp1 of r09); 0.05 ns until the output
+                                    stage's settings got their own clock gate, which left
+                                    +0.052 ns routed (r20)
+``ECO_SETUP_FLOOR``       0.085 ns  release 1.3's setup of +0.084 ns, which trial x9 fell
+                                    below (+0.080 ns)
+``ECO_HOLD_FLOOR``        0.08 ns   release 1.3's hold of +0.079 ns, which trial y1 fell below
+                                    (+0.067 ns) once its first pass had changed the clock
 ``ECO_SLEW_MARGIN``,      10%,      kept from r07; the SRAM read data pins now drive a stub of
 ``ECO_CAP_MARGIN``        30%       at most 9.5 fF, so no routed net is near a limit
 ``CLOCK_SKEW_TARGET``     0.18 ns   a 0.22 ns target routed to a 0.303 ns spread (r06)
@@ -1224,5 +1253,7 @@ Setting                   Value     Gap it covers
 ========================  ========  =============================================================
 
 The ECO repairs only a block that misses a limit, so the margins decide how far
-a pass repairs and never start one. A pass that routed within its margin
+a pass repairs and never start one. Setup below ``ECO_SETUP_FLOOR`` and hold
+below ``ECO_HOLD_FLOOR`` at any corner count as misses, so that a release
+keeps the margins of the one before it. A pass that routed within its margin
 leaves the next pass nothing to change.

@@ -243,3 +243,57 @@ stopped::
 
 The diodes now go in before the first global route, in the global-route
 hook, which adds only the diodes that are missing (59767e1).
+
+Trials y1 to y3, after r31
+--------------------------
+
+r31's tree step trimmed 472 leaves. Its registers' clock arrivals, read
+from r31's tree database at the slow corner on placement RC in an OpenROAD
+session (not committed), put the latest registers behind a few clock gates
+of the lanes (the phasor registers behind each lane's ``g_gate[6]``, 2.31 to
+2.33 ns, under two balancing buffers of the tree builder), while 918 of the
+993 ungated registers had a trim buffer of their own. A trim at the full
+clock rate takes about 6 uW, and 343 of the 472 took more than 4 uW on the
+workload where 57 of release 1.3's 226 did (sign-off's instance powers of
+r31 and r28). The subtree trim delayed only clock gates, so no cell above
+the ungated leaves could take their trims' place.
+
+r31's diodes of the stream inputs sat 20 to 28 um beyond their buffers, at
+x = 33 to 41 um against buffers at x = 13 to 17 um, in the final database:
+each was placed on its buffer's site and legalised to the nearest free one,
+and the port buffers fill the rows along the west edge. The three stubs over
+10 fF are those whose diode landed farthest.
+
+============  ========================================  ===========================================
+Trial         Change, start                             What it gave
+============  ========================================  ===========================================
+y2            subtree trim at any tree cell, from       9 subtrees delayed (2 at a clock gate), 171
+              r31's placement, tree step only           leaves trimmed, spread 0.180 ns slow and
+                                                        0.112 ns fast at the tree step
+y3            y2 and each leaf trim sized by its load   175 leaves trimmed, spread 0.180 ns; routed
+              (``CLOCK_DRIVE_LOADS``), from r31's       to 0.322 ns, 44 ECO trims and 8 upsized
+              placement, on to the ECO                  tree buffers, 0.239 ns after the ECO; clock
+                                                        network 9.16 mW, block 41.70 mW, setup
+                                                        +0.203 ns, hold +0.082 ns (sign-off)
+y1            y3's tree step and each data input's      19 subtrees delayed, 122 leaves trimmed;
+              diode beside its buffer, from             routed to 0.295 ns, 4 ECO trims and 10
+              r31's floorplan, on to the ECO            upsized tree buffers, 0.223 ns slow and
+                                                        0.152 ns fast after it; clock network
+                                                        8.80 mW, block 41.39 mW, setup +0.136 ns,
+                                                        hold +0.067 ns (sign-off); every west stub
+                                                        within 7.9 fF, check-port-boundary passed
+y1, eco_2     ``make eco_2`` on y1's result with        17 hold delay cells in pass 1, nothing in
+              ``ECO_HOLD_FLOOR``                        pass 2; setup +0.136 ns, hold +0.084 ns
+                                                        (sign-off slack check)
+============  ========================================  ===========================================
+
+On y1 the ECO's first pass repaired hold with its margin and then changed
+the clock (four trims, ten upsized tree buffers), and its second pass found
+no limit missed at +0.067 ns, below release 1.3's +0.079 ns. The ECO now
+counts hold below ``ECO_HOLD_FLOOR`` (0.08 ns) as a miss, as it counts setup
+below ``ECO_SETUP_FLOOR``; y1's second round showed the repair that then
+follows. The tree step's clock power was also estimated on each trial's tree
+database in the same uncommitted session (typical Liberty, placement RC,
+r31's activity): 10.32 mW for r31 (sign-off then gave 10.49 mW), 9.30 for
+y2 and 9.06 for y3. Those estimates chose y3 over y2; every other figure in
+the table is sign-off's or an own check's.
