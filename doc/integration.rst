@@ -8,7 +8,7 @@ Release 1.4 adds spare cells in the base layers, so that a later change of
 function can be made in the metal and via layers alone (specification, Spare
 cells). It also lets nearby constant pins share their tie cells and reworks the
 leaves of the register tree (specification, Clock trees). Run r33, the clean
-build of the flow commit 4ebee55, is the release build, and the candidate
+build of the flow commit 4ebee55, is the release build, and the release
 commit a992f50 adds to it the views and runs/signoff.csv that run r32 wrote.
 Run r32, a ``make signoff`` of the same flow commit with sign-off's record,
 built the same final database and views, and this release's figures below
@@ -522,6 +522,6 @@ candidate f8842cb, gave SIGNOFF PASS with a final database and views
 byte-equal to those of r30, which wrote that candidate's views. Run
 r31-release failed the release bars on one fault, whose clean copy fails the
 port boundary check, so that candidate was not cut (runs/release_1_4.rst).
-The clone of r33 was then moved to a992f50, where ``make signoff-run`` ran.
-r33's sign-off result: see the README. Release 1.4 is not cut, and these
-notes describe its candidate a992f50.
+The clone of r33 was then moved to a992f50, where ``make signoff-run`` gave
+SIGNOFF PASS with every own check passing, and r33-release passed the release
+bars with 17 of 17 faults caught (release 1.4; runs/release_1_4.rst).

@@ -537,7 +537,7 @@ The tree is now sized from the loads it drives, as follows.
   leaf whose registers all arrive that early gets a buffer of its own amid
   its registers, the smallest of the Drive step's cells that carries them,
   unless that would take it past the latest register. A leaf wider than 120
-  um gets one such buffer for each part. Release 1.4's candidate delayed
+  um gets one such buffer for each part. Release 1.4's first candidate delayed
   only clock gates as a whole, and trimmed 472 leaves with an
   ``sg13g2_buf_4`` each, 918 of the 993 ungated registers among them, at
   the full clock rate (run r31). The target is below the 0.3 ns budget, since
@@ -842,7 +842,7 @@ buffer takes every load of its port and an output buffer drives its port
 alone. Each data, reset and control input's antenna diode is placed with
 its buffer, in the site beside it on the pin's side, so that the stub runs
 from the pin past the diode to the buffer. Legalised onto its buffer's site
-at global routing instead, as up to release 1.4's candidate, a diode of the
+at global routing instead, as up to release 1.4's first candidate, a diode of the
 stream inputs landed 20 to 28 um beyond its buffer, since the buffers fill
 the rows along the west edge, and three stubs routed at up to 11.0 fF (run
 r31). The two clock ports get their diodes at global routing, since the tree

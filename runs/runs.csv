@@ -62,3 +62,7 @@ r30-first,0221131,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record (stopped at g
 r30,59767e1,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record,0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF FAIL on rebuilt alone (release 1.3's views), 30 passed, faults 11 of 11; port boundary failed on 3 stubs (at most 11.0 fF); 43.10 mW, clock network 10.49 mW; views and runs/signoff.csv committed in f8842cb"
 r31,"59767e1, then f8842cb",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_4.rst)",0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF PASS: 32 checks, rebuilt and record included; final database and views byte-equal to r30's; port boundary failed on 3 stubs; candidate for release 1.4"
 r31-release,f8842cb (r31's build),3,make release on r31's build (about 20 min),0.141 (sign-off),0.000 (sign-off),0.081 (sign-off),0,0,"612,160","SIGNOFF FAIL on faults alone, 16 of 17: moved_port_buffer's clean copy fails check-port-boundary (three stubs over 10 fF); release 1.4 not cut"
+y1-y3,trial clones of 1bc1b7d with the tree and port diode changes,3,"tree-step and routed trials of the subtree trim, sized trims and port diodes (runs/r29_release_1_4_trials.rst)",,,,,,,"y1 routed: setup +0.136, hold +0.067, skew 0.223 ns, 41.39 mW, clock network 8.80 mW, port stubs at most 7.9 fF; y3 (r31's placement): 41.70 mW, clock network 9.16 mW"
+r32,4ebee55,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record,0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF FAIL on rebuilt alone (the first candidate's views), 30 passed, faults 11 of 11; every own check passed; 41.40 mW, clock network 8.80 mW; views and runs/signoff.csv committed in a992f50"
+r33,"4ebee55, then a992f50",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_4.rst)",0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF PASS: 32 checks, rebuilt and record included; every own check passed; final database byte-equal to r32's; release 1.4"
+r33-release,a992f50 (r33's build),3,make release on r33's build (about 16 min),0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF PASS: faults 17 of 17; release 1.4 cut"

@@ -9,27 +9,26 @@ its AHB-Lite register bus.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final database of run r31 (`make picture`, reduced to 64
+The picture shows the final database of run r32 (`make picture`, reduced to 64
 colours): the sample banks and delay RAMs in the north and south rows, the
 accumulator pair at the east end, and the lanes in between, with the signal
 routing on Metal2 to Metal5.
 
 ## Status
 
-**Release 1.4 is not cut.** Its candidate is commit f8842cb. Run r31 is a
-clean build in a fresh clone with an empty build folder: the steps of `make
-signoff` at NUM_CORES=7, the flow, extraction and views on 59767e1 and the
-sign-off run on f8842cb, which adds only r30's views and runs/signoff.csv to
-it (runs/release_1_4.rst). It ends in **SIGNOFF PASS** with 32 checks passing
-(frozen and levels not applicable), rebuilt and record included, and every
-own check passes but the port boundary check (below). Its final database and
-views equal those of r30, the same build with `--record` that wrote the
-committed views and runs/signoff.csv, byte for byte. Run r31-release, `make
-release` on r31's build, gives **SIGNOFF FAIL** on faults alone, 16 of 17
-caught: the clean copy of the `moved_port_buffer` fault fails
-`check-port-boundary`, which misses on three stubs (below), so that fault has
-no clean pass. Release 1.3 (29f5b9f) stays the signed-off release. Only SIGNOFF PASS from the
-machine's `signoff` command counts as signed off; the project needs that
+**Release 1.4 is commit a992f50, signed off.** Run r33 is its clean build in a
+fresh clone with an empty build folder: the steps of `make signoff` at
+NUM_CORES=7, the flow, extraction and views on 4ebee55 and the sign-off run on
+a992f50, which adds only r32's views and runs/signoff.csv to it
+(runs/release_1_4.rst). It ends in **SIGNOFF PASS** with 32 checks passing
+(frozen and levels not applicable), rebuilt and record included, and every own
+check passes. Its final database equals that of r32, the same build with
+`--record` that wrote the committed views and runs/signoff.csv, byte for byte,
+and so do its LEF, Liberty models, netlist, SDC and reports (GDS and SPEF
+differ in their time stamps alone). Run r33-release, `make release` on r33's
+build, gives **SIGNOFF PASS** at the release bars, every planted fault caught
+(17 of 17). Release 1.4 replaces release 1.3 (29f5b9f). Only SIGNOFF PASS from
+the machine's `signoff` command counts as signed off; the project needs that
 command and does not reproduce its checks. signoff/pending holds one project
 row, `lock_cells`: the locked limits plan 62,000 cells, twice the
 requirements' "about 31,000", so the size check allows 93,000 (the design has
@@ -37,93 +36,86 @@ requirements' "about 31,000", so the size check allows 93,000 (the design has
 design; the locked file is left as it is. The testbench and its cases are
 locked too, and pass unchanged.
 
-The release 1.4 candidate puts spare cells into the base layers, so that a later change of
+Release 1.4 puts spare cells into the base layers, so that a later change of
 function can be made in the metal and via layers alone, and holds the clock
 leaves to their derivation:
 
-- 111 spare sites of two clusters each, 1,776 cells in
-  31,015 um2, counted apart from the logic cells: scan flops of the
-  design's own type, multiplexers, XOR and XNOR, NAND and NOR, AOI and OAI,
-  and `sg13g2_buf_4` and `sg13g2_inv_4`, every input tied and every output
-  open (specification, Spare cells). Every logic cell has a spare of each
-  kind within 150 um (farthest 149.8 um). `make spares-report` checks the
-  clusters and writes the list that a metal fix starts from
-  (views/howrah_pci_spares.rpt), and `make frozen-start START_COMMIT=f8842cb`
-  rebuilds this release's final database as the start of such a fix.
-- Tie cells are shared, at most eight pins within a 40 um square to one:
-  861 tie cells for the logic where release 1.3 had 4,255.
+- 115 spare sites of two clusters each, 1,840 cells in 32,133 um2, counted
+  apart from the logic cells: scan flops of the design's own type,
+  multiplexers, XOR and XNOR, NAND and NOR, AOI and OAI, and `sg13g2_buf_4`
+  and `sg13g2_inv_4`, every input tied and every output open (specification,
+  Spare cells). Every logic cell has a spare of each kind within 150 um
+  (farthest 144.6 um). `make spares-report` checks the clusters and writes
+  the list that a metal fix starts from (views/howrah_pci_spares.rpt), and
+  `make frozen-start START_COMMIT=a992f50` rebuilds this release's final
+  database as the start of such a fix.
+- Tie cells are shared, at most eight pins within a 40 um square to one: 846
+  tie cells for the logic where release 1.3 had 4,255.
 - Clock leaves: leaf buffers moved amid their registers, wide leaves cut by
-  clones of their buffer, every tree buffer sized by its estimated load, and
-  routed nets that still miss 145 ps at the slow corner upsized by the ECO.
-  The worst clock pin at typical is 92.2 ps (139.9 ps in release 1.3),
-  and `make clock-nets` lists every clock net by level against the
+  clones, every tree buffer sized by its estimated load, early subtrees
+  delayed as a whole at the highest tree cell, leaf trims sized by their
+  load, and routed nets that still miss 145 ps at the slow corner upsized by
+  the ECO. The clock network draws 8.80 mW (first candidate 10.49, release
+  1.3 8.64), the worst clock pin at typical is 91.4 ps (139.9 ps in release
+  1.3), and `make clock-nets` lists every clock net by level against the
   derivation.
+- Each data input's antenna diode sits in the site beside its port buffer,
+  placed with it; every stub is within 7.9 fF of wire against 10.
 - 54 of the 69 XORs that steered a constant through the lanes' kept
   inverters are gone; the other 15 stay, for the reasons in the
   specification (Sample normalization).
 
-**Missed:** the clock network draws 10.49 mW on the workload against the
-target of 10.0 mW (release 1.3: 8.64 mW). The leaf moves and cuts make many
-leaves arrive early, and the tree step's trim delays 472 of them again,
-where release 1.3 trimmed 226 (runs/release_1_4.rst). The block as a whole
-draws 43.10 mW against 44.0 mW.
+A first candidate, f8842cb (runs r30, r31), missed the clock network target
+(10.49 mW) and three port stubs (up to 11.0 fF), and failed the release bars
+on one fault; runs/release_1_4.rst gives the causes and fixes.
 
-**Missed:** `make check-port-boundary` fails on three stream input stubs, at
-10.1, 10.5 and 11.0 fF of wire against its 10 fF (`s_axis_tdata[21]`, `[18]`
-and `[30]`); every buffer lies within 29.7 um of its pin and every input loads
-its driver with at most 15.7 fF of the 20 fF budget. Release 1.3's worst stub
-was 9.3 fF. The port diodes now go in before the repair's hold cells, which
-took run r29's 15 misses down to these three; why the three still route
-longer was not found.
-
-Every figure below is from r31 (commit f8842cb), the clean build of the
-candidate commit, whose final database equals r30's, the build with `--record` that
-wrote the committed views and runs/signoff.csv. runs/signoff_excerpt.txt is
-r31-release's output, runs/release_1_4.rst the record of the candidate with the
+Every figure below is from r32 (commit 4ebee55, whose views a992f50 commits),
+whose final database r33 rebuilt byte for byte. runs/signoff_excerpt.txt is
+r33-release's output, runs/release_1_4.rst the record with the
 before-and-after table, runs/r29_release_1_4_trials.rst the trials and failed
-runs that led to it, and runs/power_breakdown_r30.txt the power breakdown.
+runs that led to it, and runs/power_breakdown_r32.txt the power breakdown.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r31, f8842cb |
-| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 32,617 logic cells at 3 lanes, and 1,776 spare cells apart | r31 |
-| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r31 |
-| Setup, extracted, every mode and corner | met, not below release 1.3's +0.084 ns | +0.141 ns (slow, func) | r31 |
-| Hold, extracted, every mode and corner | met, not below release 1.3's +0.079 ns | +0.081 ns (fast) | r31 |
-| Slew, capacitance, fanout | Liberty limits | pass; fanout at most 8 on every clock net | r31 |
-| Clock-pin slew at typical | at most 120 ps (sign-off 150) | 92.2 ps | r31 (sign-off and `make clock-nets`) |
-| Register skew | within 300 ps at every corner | 0.254 ns slow, 0.165 typical, 0.118 fast | r31 (`make check-clock-skew`) |
-| Port loads (slow Liberty model) | data, reset and control inputs at most 20 fF | at most 15.7 fF; `clk_core` 20.4 fF | r31 |
-| Port buffers (own check) | within 40 um of the pin, stub at most 10 fF | 29.7 um; **stubs missed** on three stream inputs, 10.1 to 11.0 fF | r31 |
-| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r30 and r31) | r31 |
-| Strict antenna check (own) | ratio at most 220 | no gate flagged | r31 |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | r31 |
-| Power on the workload | at most 44.0 mW | 43.10 mW (typical corner) | r31 |
-| Clock network power | at most 10.0 mW | **10.49 mW, missed** | r31 (`make power-breakdown`) |
-| Static IR drop | within 3% | 0.178% (2.13 mV) | r31 |
-| Decap | derived in the specification | 51,519 cells, 1.70 nF (typical) | r31 |
-| Spare cells (own report) | every logic cell within 150 um of each kind; none changed | 111 sites, farthest 149.8 um | r31 (`make spares-report`) |
-| Coverage | 90% of lines and branches | 100% and 99.54% | r31 |
-| Mutants | 85% and 70% | 96.7% and 80% | r31 |
-| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, spares, clock nets, floorplan, constraints, strict antenna, decap report, power breakdown) | pass | all pass but the port boundary check (**missed**, three stubs) | r31 |
+| Tile time scaled to four lanes | at most 29,600 cycles | 28,174 | r32, 4ebee55 |
+| Planned size | about 31,000 cells; the locked `cells` = 62,000 is the size check's basis (ceiling 1.5 times) | 32,617 logic cells at 3 lanes, and 1,840 spare cells apart | r32 |
+| Die area (outline of the RTL freeze) | 1,920,000 to 1,921,300 um2 | 1,921,226 um2 (1947.36 x 986.58 um) | r32 |
+| Setup, extracted, every mode and corner | met, not below release 1.3's +0.084 ns | +0.139 ns (slow, func) | r32 |
+| Hold, extracted, every mode and corner | met, not below release 1.3's +0.079 ns | +0.084 ns (fast) | r32 |
+| Slew, capacitance, fanout | Liberty limits | pass; fanout at most 8 on every clock net | r32 |
+| Clock-pin slew at typical | at most 120 ps (sign-off 150) | 91.4 ps | r32 (sign-off and `make clock-nets`) |
+| Register skew | within 300 ps at every corner | 0.227 ns slow, 0.178 typical, 0.157 fast | r32 (`make check-clock-skew`, views/howrah_pci_insertion.rpt) |
+| Port loads (slow Liberty model) | data, reset and control inputs at most 20 fF | at most 12.6 fF; `clk_core` 20.4 fF | r32 |
+| Port buffers (own check) | within 40 um of the pin, stub at most 10 fF | 34.7 um; stubs at most 7.9 fF | r32 |
+| DRC, LVS, antenna | clean | pass (DRC main and extra rules in r32 and r33) | r32, r33 |
+| Strict antenna check (own) | ratio at most 220 | no gate flagged | r32 |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | r32 |
+| Power on the workload | at most 44.0 mW | 41.40 mW (typical corner) | r32 |
+| Clock network power | at most 10.0 mW | 8.80 mW | r32 (`make power-breakdown`) |
+| Static IR drop | within 3% | 0.164% (1.97 mV) | r32 |
+| Decap | derived in the specification | 51,856 cells, 1.72 nF (typical) | r32 |
+| Spare cells (own report) | every logic cell within 150 um of each kind; none changed | 115 sites, farthest 144.6 um | r32 (`make spares-report`) |
+| Coverage | 90% of lines and branches | 100% and 99.54% | r32 |
+| Mutants | 85% and 70% | 96.7% and 80% | r32 |
+| Own checks (stages, fanout, latency, scan shift, four-state, clock skew, crossing holding registers, port boundary, spares, clock nets, floorplan, constraints, strict antenna, decap report, power breakdown) | pass | all pass | r32, r33 |
 
 The flow estimates and extracts at sign-off's RC, and its final slack equals
-sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep every untouched wire; on r31 pass 1 upsized seven tree buffers, trimmed two leaves and took setup from -0.263 to +0.142 ns with 32 cells, pass 2 trimmed one more, and pass 3 changed nothing.
+sign-off's (runs/r09_correlation.rst). The ECO repairs in passes that keep
+every untouched wire; on r32 pass 1 upsized ten tree buffers, trimmed four
+leaves, put eight hold delay cells at single pins and took setup from -0.190
+to +0.139 ns with 28 cells, pass 2 found hold at +0.067 ns, below release
+1.3's, and added 18 cells, and pass 3 changed nothing.
 
-CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on f8842cb, the candidate commit,
-(4 minutes 2 seconds).
+CI_SENTENCE
 
 ### Open, not checked, or left to the chip
 
-- The port boundary check's three stream input stubs over 10 fF (above).
-- The clock network's 10.0 mW target is missed (above). The trims that the
-  leaf fixes cause are the cost; a tree step that balanced the moved and cut
-  leaves without a buffer each was not built.
-- Nets above the leaves of the output stage's gated trees and two nets that
-  run round the accumulator pair still reach their buffer inputs at more than
-  150 ps at the slow corner (two nets at up to 201.7 ps, and 27 clock gate outputs at up to 630.6 ps), which `make clock-nets` lists as notes;
-  they drive no clock pin, and every clock pin is within the limits. The
-  clock gates' own outputs, which drive one buffer each, are among them.
+- Nets above the leaves and clock gates' own outputs still reach their
+  buffer inputs at more than 150 ps at the slow corner: four buffer nets at
+  up to 244.1 ps (two of them the output stage's settings tree, about 290 fF
+  of wire each) and 25 gate outputs at up to 569.9 ps, which `make
+  clock-nets` lists as notes. They drive no clock pin, and every clock pin
+  is within the limits.
 - A spare flop's clock is tied; a fix that uses one must find a clock net
   with fewer than eight loads near it, or hang the cluster's `sg13g2_buf_4`
   on a leaf's driving net (specification, Spare cells). No metal-only change
@@ -144,11 +136,14 @@ CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on f8842cb, the c
   ran on release 1.3's GDS (runs/r27_density_probe.rst); release 1.4's GDS
   was not probed.
 - The release run leaves out the kit's extra DRC rules, as sign-off does at a
-  release over 10,000 cells; they ran and passed in r30 and r31.
+  release over 10,000 cells; they ran and passed in r32 and r33.
 - Power is from a zero-delay simulation, so glitch power is left out.
 - No scan capture mode is constrained; mode shift signs off shifting only.
 - The sum tree's 557 registers stay ungated: they toggle 0.30 times a cycle,
   and their stage valid is high in 74% of cycles, so a gate would save little.
+- The tree's clock power was estimated at the tree step of trials y1 to y3
+  in an OpenROAD session that is not committed; the figures that decided the
+  change are sign-off's on y1 and y3 (runs/r29_release_1_4_trials.rst).
 - Release 1.3 (29f5b9f) has no planted fault for the decap capacitance
   script; release 1.4 has it (`open_decap_cell`).
 
@@ -161,27 +156,27 @@ slow and fast corner (each in a session of its own corner), SDC of each mode
 with the arrivals resolved, the stage-balance and fanout reports, a clock
 insertion report of each corner and the spare cell list. `make signoff` runs
 it ahead of the sign-off run. The LEF, both Liberty models, the three reports
-and the spare list are committed under views/, written by r30 and rebuilt by
-r31 byte for byte, and sign-off's rebuilt check compares the LEF, the Liberty
+and the spare list are committed under views/, written by r32 and rebuilt by
+r33 byte for byte, and sign-off's rebuilt check compares the LEF, the Liberty
 models and the spare list with those it rebuilds. GDS, netlist and SPEF are
 not committed: they come from `make signoff`. doc/integration.rst says how
 the chip top uses them.
 
 ## Releases
 
-| | Release 1.4 candidate | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+| | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|
-| Commit | f8842cb | 29f5b9f | df5675b | 3000844 | 3644c4b |
-| Build | run r31: `make signoff`'s steps at NUM_CORES=7 in a fresh clone, empty build folder, flow on 59767e1, sign-off on f8842cb (r30, `make signoff` with `--record` of 59767e1, before it) | run r28: `make signoff NUM_CORES=8` of 29f5b9f, the same | run r18, the same | run r15, the same | run r11, the same |
-| Release bars | run r31-release: `make release` on r31's build | run r28-release | run r18-release | run r15-release | run r11-release |
-| Verdict | r31 SIGNOFF PASS; r31-release SIGNOFF FAIL, faults 16 of 17; not cut | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
-| Hand-off views | those of r30, committed in views/, rebuilt by r31 | those of r24 | those of r16 | those of r15 | those of r11 |
+| Commit | a992f50 | 29f5b9f | df5675b | 3000844 | 3644c4b |
+| Build | run r33: `make signoff`'s steps at NUM_CORES=7 in a fresh clone, empty build folder, flow on 4ebee55, sign-off on a992f50 (r32, `make signoff` with `--record` of 4ebee55, beside it) | run r28: `make signoff NUM_CORES=8` of 29f5b9f, the same | run r18, the same | run r15, the same | run r11, the same |
+| Release bars | run r33-release: `make release` on r33's build | run r28-release | run r18-release | run r15-release | run r11-release |
+| Verdict | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs | SIGNOFF PASS in both runs |
+| Hand-off views | those of r32, committed in views/, rebuilt by r33 | those of r24 | those of r16 | those of r15 | those of r11 |
 | Record | runs/release_1_4.rst | runs/release_1_3.rst | runs/release_1_2.rst | runs/release_1_1.rst | runs/release_1_0.rst |
-| Open | the `lock_cells` row on the limits; the clock network's 10.0 mW target; the items listed under Status above | as 1.4, without spares, with the clock pins at 139.9 ps and the clock network at 8.64 mW | as 1.3, with the release 1.2 tree (clock network 18.68 mW) | port loads up to 243 fF and no decap | as 1.1, and the antenna input found after it |
+| Open | the `lock_cells` row on the limits; the items listed under Status above | as 1.4, without spares, with the clock pins at 139.9 ps and the clock network at 8.64 mW | as 1.3, with the release 1.2 tree (clock network 18.68 mW) | port loads up to 243 fF and no decap | as 1.1, and the antenna input found after it |
 
 To build a release again, check out its commit in a clean clone with an
 empty `build/` and run `make signoff` and then `make release`, with the
-thread count of its build: for release 1.4, `git checkout f8842cb` and `make
+thread count of its build: for release 1.4, `git checkout a992f50` and `make
 signoff NUM_CORES=7`; for release 1.3, `git checkout 29f5b9f` and `make
 signoff NUM_CORES=8`; for release 1.2, `git checkout df5675b`; for release
 1.1, `git checkout 3000844`. Each release's scripts and views are those of

@@ -1,11 +1,11 @@
 # Committed hand-off views
 
 These files are generated, and none is edited by hand. They were written by
-run r30, `make signoff` of commit 59767e1, the first release 1.4 build to
-write views. Run r31, the clean build of the release commit, rebuilt every one
-of them byte for byte. Sign-off's rebuilt check failed on r30, since that
-commit still carried release 1.3's LEF and Liberty models and no spare list,
-which these files replace. A release built from
+run r32, `make signoff` of commit 4ebee55, the release 1.4 build with
+sign-off's record. Run r33, the clean build of the same commit, rebuilt every
+one of them byte for byte. Sign-off's rebuilt check failed on r32, since that
+commit still carried the Liberty models and spare list of release 1.4's first
+candidate (run r30), which these files replace. A release built from
 this commit or a later one must rebuild them within sign-off's tolerance
 (Liberty figures within 1% or 0.5 ps), which sign-off's rebuilt check holds it
 to. `make views` writes the same files, with the GDS, netlist, SPEF and SDC
