@@ -195,13 +195,13 @@ and no supply net above TopMetal1, and neither did it on r32.
 
 The GDS holds decap and filler cells in the free sites of every row but no
 metal fill. Sign-off does not run the kit's density rules on the block (its DRC
-on r11, r15, r16, r18 and r27 notes that density was not checked). A probe ran
-them alone on the GDS of r27, the release 1.3 build
-(runs/r27_density_probe.rst; release 1.2's r18 in runs/r18_density_probe.rst):
-Activ (37.10%), GatPoly (23.20%) and Metal1 (37.62%) meet their bounds, and
-Metal2 to Metal5 (14.21, 18.04, 14.28 and 10.03%, against a minimum of 35%)
-and TopMetal1 (7.68%, against 25%) fall short of their minima; no maximum is
-broken. The probe was not run on r32 or r33. Metal fill over the block on Metal2 to
+on r11, r15, r16, r18, r27 and r33 notes that density was not checked). A
+probe ran them alone on the GDS of r33, the release 1.4 build
+(runs/r33_density_probe.rst; releases 1.2 and 1.3 in runs/r18_density_probe.rst
+and runs/r27_density_probe.rst): Activ (37.17%), GatPoly (23.24%) and Metal1
+(37.84%) meet their bounds, and Metal2 to Metal5 (14.14, 18.47, 14.34 and
+10.13%, against a minimum of 35%) and TopMetal1 (7.68%, against 25%) fall
+short of their minima; no maximum is broken. Metal fill over the block on Metal2 to
 TopMetal1, and the density check of the filled layers, are left to the chip's
 fill step.
 

@@ -66,3 +66,4 @@ y1-y3,trial clones of 1bc1b7d with the tree and port diode changes,3,"tree-step 
 r32,4ebee55,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record,0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF FAIL on rebuilt alone (the first candidate's views), 30 passed, faults 11 of 11; every own check passed; 41.40 mW, clock network 8.80 mW; views and runs/signoff.csv committed in a992f50"
 r33,"4ebee55, then a992f50",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_4.rst)",0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF PASS: 32 checks, rebuilt and record included; every own check passed; final database byte-equal to r32's; release 1.4"
 r33-release,a992f50 (r33's build),3,make release on r33's build (about 16 min),0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF PASS: faults 17 of 17; release 1.4 cut"
+r33-density,a992f50 (r33's GDS),3,the kit's density rules alone on the final GDS (150 s),,,,,,,"Activ 37.17%, Metal1 37.84%, Metal2 to Metal5 14.14 to 18.47%, TopMetal1 7.68%; 38 markers, the same rules as on releases 1.2 and 1.3 (runs/r33_density_probe.rst)"

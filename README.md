@@ -106,7 +106,8 @@ leaves, put eight hold delay cells at single pins and took setup from -0.190
 to +0.139 ns with 28 cells, pass 2 found hold at +0.067 ns, below release
 1.3's, and added 18 cells, and pass 3 changed nothing.
 
-CI_SENTENCE
+CI (`bash .ci/run`) passed in a fresh clone with an empty HOME on 01af0cd, the
+commit that records release 1.4 (3 minutes 56 seconds).
 
 ### Open, not checked, or left to the chip
 
@@ -132,9 +133,10 @@ CI_SENTENCE
   project's assumption. Dynamic IR drop was not analysed, since no tool on
   this machine models it.
 - Metal density is not signed off: the block carries no metal fill, and fill
-  is left to the chip (doc/integration.rst, Layers). The last density probe
-  ran on release 1.3's GDS (runs/r27_density_probe.rst); release 1.4's GDS
-  was not probed.
+  is left to the chip (doc/integration.rst, Layers). A probe of the kit's
+  density rules on release 1.4's GDS (runs/r33_density_probe.rst) found
+  Activ, GatPoly and Metal1 within their bounds and Metal2 to TopMetal1 below
+  their minima, as on releases 1.2 and 1.3.
 - The release run leaves out the kit's extra DRC rules, as sign-off does at a
   release over 10,000 cells; they ran and passed in r32 and r33.
 - Power is from a zero-delay simulation, so glitch power is left out.
