@@ -522,6 +522,6 @@ candidate f8842cb, gave SIGNOFF PASS with a final database and views
 byte-equal to those of r30, which wrote that candidate's views. Run
 r31-release failed the release bars on one fault, whose clean copy fails the
 port boundary check, so that candidate was not cut (runs/release_1_4.rst).
-The clone of r33 was then moved to a992f50, where ``make signoff-run`` gave
-SIGNOFF PASS with every own check passing, and r33-release passed the release
+Run r33, the clean build of 4ebee55, was moved to a992f50, where ``make
+signoff-run`` gave SIGNOFF PASS with every own check passing, and r33-release passed the release
 bars with 17 of 17 faults caught (release 1.4; runs/release_1_4.rst).
