@@ -878,9 +878,9 @@ extraction and holds every port to these bounds:
 * A data, reset or control input loads its driver with at most 20 fF: the
   buffer's 3.46 fF, the diode's 1.12 fF and the stub.
 
-On run r16 the worst buffer lies 29.4 um from its pin (``s_axis_tdata[8]``),
-the worst stub carries 9.4 fF and the worst input loads 14.1 fF
-(``ahb_hwdata[10]``), and every output's stub is at most 4.3 fF.
+On run r32 the worst buffer lies 34.7 um from its pin (``s_axis_tdata[60]``),
+the worst stub carries 7.9 fF and the worst input loads 12.6 fF
+(``s_axis_tdata[32]``), and every output's stub is at most 6.1 fF.
 
 Power grid
 ----------
