@@ -70,7 +70,10 @@ module ahb_regs
     end
   end
 
-  assign ahb_hreadyout = reset_n && !(active && !legal && !error_second);
+  // A transfer taken while the register file is still in reset waits for it
+  // to leave reset. With the pin low no transfer is active, so HREADYOUT is
+  // high through the reset as AHB-Lite requires.
+  assign ahb_hreadyout = !(active && (!reset_n || (!legal && !error_second)));
   assign ahb_hresp = reset_n && active && !legal;
 
   // REGISTERS

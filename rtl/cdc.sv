@@ -23,12 +23,14 @@ module cdc
   // loaded only together with a request toggle, so it is stable for the two
   // synchroniser cycles before the capture.
   //
-  // A sender's reset drops its request, and it must last until the receiver
-  // has taken that change. A shorter core reset lets the fabric capture the
-  // status holding register while it reloads after the reset.
+  // Each load also stores the request value that it sends. A receiver
+  // acknowledges every change of the request but takes a word only where the
+  // stored value matches, so the drop that a sender's reset causes carries no
+  // word. That reset must last until the receiver has seen the drop, because a
+  // shorter one lets it capture the holding register while it reloads.
 
   // CONTROL SENDER (FABRIC)
-  logic [CONTROL_WIDTH-1:0] control_hold;
+  logic [CONTROL_WIDTH:0]   control_hold;   // {request, control}
   logic                     control_request;
   logic                     control_ack;
   logic                     control_ack_synced;
@@ -45,7 +47,7 @@ module cdc
 
   always_ff @(posedge clk_fabric) begin
     if (fabric_reset_n && control_send) begin
-      control_hold <= fabric_control;
+      control_hold <= {!control_request, fabric_control};
     end
   end
 
@@ -60,6 +62,7 @@ module cdc
   // CONTROL RECEIVER (CORE)
   logic control_request_synced;
   logic control_take;
+  logic control_carries;    // the take carries a word
   logic control_taken;   // a first word has been taken since the core reset
 
   sync_bit u_control_request_sync (
@@ -70,10 +73,11 @@ module cdc
   );
 
   assign control_take = control_request_synced != control_ack;
+  assign control_carries = control_take && control_hold[CONTROL_WIDTH] == control_request_synced;
 
   always_ff @(posedge clk_core) begin
-    if (control_take) begin
-      core_control <= control_hold;
+    if (control_carries) begin
+      core_control <= control_hold[CONTROL_WIDTH-1:0];
     end
   end
 
@@ -84,20 +88,24 @@ module cdc
       control_ack <= 1'b0;
       control_taken <= 1'b0;
       control_ready <= 1'b0;
-    end else if (control_take) begin
-      control_ack <= !control_ack;
-      control_taken <= 1'b1;
-      control_ready <= control_taken;
+    end else begin
+      if (control_take) begin
+        control_ack <= !control_ack;
+      end
+      if (control_carries) begin
+        control_taken <= 1'b1;
+        control_ready <= control_taken;
+      end
     end
   end
 
   // STATUS SENDER (CORE)
-  logic [STATUS_WIDTH:0] status_hold;   // {mark, counts}
-  logic                  status_request;
-  logic                  status_ack;
-  logic                  status_ack_synced;
-  logic                  status_send;
-  logic                  status_first;  // next word is the first after a core reset
+  logic [STATUS_WIDTH+1:0] status_hold;   // {request, mark, counts}
+  logic                    status_request;
+  logic                    status_ack;
+  logic                    status_ack_synced;
+  logic                    status_send;
+  logic                    status_first;  // next word is the first after a core reset
 
   sync_bit u_status_ack_sync (
     .clk      (clk_core),
@@ -110,7 +118,7 @@ module cdc
 
   always_ff @(posedge clk_core) begin
     if (core_reset_n && status_send) begin
-      status_hold <= {status_first, core_status};
+      status_hold <= {!status_request, status_first, core_status};
     end
   end
 
@@ -127,6 +135,7 @@ module cdc
   // STATUS RECEIVER (FABRIC)
   logic       status_request_synced;
   logic       status_take;
+  logic       status_carries;   // the take carries a word
   logic       status_marked;
   logic [1:0] status_words;   // words taken since the fabric reset, up to three
 
@@ -138,9 +147,10 @@ module cdc
   );
 
   assign status_take = status_request_synced != status_ack;
+  assign status_carries = status_take && status_hold[STATUS_WIDTH+1] == status_request_synced;
 
   always_ff @(posedge clk_fabric) begin
-    if (status_take) begin
+    if (status_carries) begin
       status_word <= status_hold[STATUS_WIDTH-1:0];
       status_marked <= status_hold[STATUS_WIDTH];
     end
@@ -152,9 +162,11 @@ module cdc
       status_valid <= 1'b0;
       status_words <= '0;
     end else begin
-      status_valid <= status_take;
+      status_valid <= status_carries;
       if (status_take) begin
         status_ack <= !status_ack;
+      end
+      if (status_carries) begin
         if (status_words != 2'd3) begin
           status_words <= status_words + 2'd1;
         end

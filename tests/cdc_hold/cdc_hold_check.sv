@@ -47,7 +47,7 @@ module cdc_hold_check #(
 endmodule
 
 // CROSSINGS
-bind cdc cdc_hold_check #(.NAME("control"), .WIDTH(CONTROL_WIDTH)) u_control_hold_check (
+bind cdc cdc_hold_check #(.NAME("control"), .WIDTH(CONTROL_WIDTH + 1)) u_control_hold_check (
   .clk        (clk_fabric),
   .reset_n    (fabric_reset_n),
   .request    (control_request),
@@ -55,7 +55,7 @@ bind cdc cdc_hold_check #(.NAME("control"), .WIDTH(CONTROL_WIDTH)) u_control_hol
   .hold       (control_hold)
 );
 
-bind cdc cdc_hold_check #(.NAME("status"), .WIDTH(STATUS_WIDTH + 1)) u_status_hold_check (
+bind cdc cdc_hold_check #(.NAME("status"), .WIDTH(STATUS_WIDTH + 2)) u_status_hold_check (
   .clk        (clk_core),
   .reset_n    (core_reset_n),
   .request    (status_request),
