@@ -68,8 +68,8 @@ Limits, errors and mode changes
      - An address phase in the first cycle after ``rst_fabric_n`` rises meets
        logic still in reset and is lost.
      - serious
-     - ``ahb_hreadyout`` is low in reset, the address phase is held outside the
-       reset.
+     - The address phase is held outside the reset, and a transfer taken while
+       the register file is in reset waits for it.
      - ``resets`` (write and read in the first cycle after each reset)
    * - L3
      - With three lanes and res(p, r) = r/4, granting the lowest elements
@@ -184,7 +184,8 @@ Second review
        settings.
      - serious
      - ``s_axis_tready`` rises only after the second control word following a
-       compute reset. The fabric's baseline is its first two status words.
+       compute reset, and a request change that a sender's reset causes
+       carries no word. The fabric's baseline is its first two status words.
      - ``resets`` (CTRL written while the compute domain is in reset)
    * - S2
      - An asynchronous reset lands just before the edge that loads the status

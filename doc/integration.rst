@@ -397,7 +397,8 @@ Resets
 ------
 
 Both resets are active low, both clocks must run while either reset is low,
-and either reset can be applied alone, with the other domain running. The
+and either reset can be applied alone, with the other domain running. Either
+clock can stop outside reset, and words in flight wait for it. The
 minimum low times are those of the interface document (Resets): 12
 ``clk_core`` cycles for ``rst_core_n`` (90 ns at 7.5 ns) and 4 ``clk_fabric``
 cycles for ``rst_fabric_n`` (80 ns at 20 ns).
@@ -407,10 +408,14 @@ cycles for ``rst_fabric_n`` (80 ns at 20 ns).
 * ``rst_fabric_n`` must rise synchronously to ``clk_fabric``, within 10 ns of
   the edge, as the bus reset of AHB-Lite does.
 * No sequence between the two is needed. After power-up the top asserts both
-  and releases them in either order. ``s_axis_tready`` stays low until the
-  second control word after a compute domain reset has arrived, and
-  ``ahb_hreadyout`` stays low while the fabric logic is in reset, so no
-  transfer is taken by logic in reset.
+  and releases them in either order. ``s_axis_tready`` stays low after a
+  compute domain reset until the compute domain has taken a control word
+  loaded after its release, so the first tile uses the current ``CTRL``, or
+  the reset value where a fabric reset came in between.
+* ``ahb_hreadyout`` is high while ``rst_fabric_n`` is low, as AHB-Lite
+  requires. A transfer whose address phase is sampled at the first
+  ``clk_fabric`` edge after the pin rises gets one wait state, so no transfer
+  is taken by logic in reset.
 
 Scan
 ----

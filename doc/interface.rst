@@ -68,12 +68,12 @@ Event ``e`` is the transmit on element ``e``. A residual sum
 ``res(p, e) + res(p, r)`` selects the sample that element ``r`` contributes to
 pixel ``p`` in event ``e``.
 
-``s_axis_tready`` is low after a reset of the compute domain until the second
-control word since the reset has arrived (see Crossings). It then stays high
-during loading, falls in the cycle after the last beat of each event is taken,
-and rises again once the engine has read all of that event's samples. With four
-lanes and no bank conflicts an event's compute takes 1,024 cycles, plus a few
-for the pipeline.
+``s_axis_tready`` is low after a reset of the compute domain until the compute
+domain has taken the second control word since the reset (see Resets). It then
+stays high during loading, falls in the cycle after the last beat of each event
+is taken, and rises again once the engine has read all of that event's samples.
+It stays low for the cycles that issue the event's reads plus 5, which makes
+1,029 cycles with four lanes and no bank conflicts.
 
 Framing and errors
 ~~~~~~~~~~~~~~~~~~
@@ -120,8 +120,9 @@ Registers
 
 The registers sit in the ``clk_fabric`` domain. Accesses are 32 bits wide
 (``ahb_hsize`` = 2) at word-aligned addresses. OKAY responses have no wait
-states. Writes take effect at the end of the data phase, and a read in the next
-transfer returns the new value.
+states, except the one after a fabric reset (see Resets). Writes take effect at
+the end of the data phase, and a read in the next transfer returns the new
+value.
 
 =======  ===============  ======  =======  =============================================
 Offset   Name             Access  Reset    Fields
@@ -142,9 +143,9 @@ nothing. ``ahb_hrdata`` is 0 except in the data phase of a read with an OKAY
 response.
 
 ``STATUS`` holds the three counts from the latest status word. An IRQ_STATUS
-bit is set when its count differs between two status words that are not a
-baseline (see Crossings). ``irq`` is the registered OR of IRQ_STATUS and
-IRQ_ENABLE.
+bit is set when a status word that is not a baseline (see Crossings) carries a
+count that differs from the word before it. ``irq`` is the OR of the IRQ_STATUS
+bits whose IRQ_ENABLE bit is set, registered once.
 
 Crossings
 ---------
@@ -158,8 +159,13 @@ handshake that sends a new word as soon as the previous one is acknowledged.
   compute domain reset) goes to the fabric domain.
 
 A word in flight sits in a holding register that its sender's reset does not
-clear, and the holding register is not loaded while its sender is in reset. A
-round trip takes at most 3 cycles of each clock plus 2 of the other.
+clear, and the holding register is not loaded while its sender is in reset.
+Each load also stores the request value that it sends. The receiver
+acknowledges every change of the request, but takes a word only where that
+stored value equals the request it has synchronised. The request drop that a
+sender's reset causes therefore carries no word, and never counts as a first
+or second word or as a baseline. A round trip takes at most 3 cycles of each
+clock, and one more of each where a synchroniser resolves late.
 
 The fabric domain treats as a baseline the first and second status words after
 its own reset and every word with the mark. A baseline word updates
@@ -169,9 +175,10 @@ Resets
 ------
 
 Both resets are active low and both clocks must run while a reset is low.
-The compute domain's minimum covers three fabric edges after its synchroniser,
-so the fabric has taken the request change that the reset causes before the
-status holding register is loaded again.
+Either clock can stop outside reset. Words in flight wait for it. The compute
+domain's minimum covers three fabric edges after its synchroniser, so the
+fabric has seen the request change that the reset causes before the status
+holding register is loaded again.
 
 ================  ====================  ==============================================
 Reset             Minimum low time      Synchronisation
@@ -195,21 +202,28 @@ A reset of the compute domain alone:
   tile number 0;
 * raises no interrupt. The next status word carries the mark and is a
   baseline;
-* keeps ``s_axis_tready`` low until the second control word after the reset,
-  so the first tile uses the current ``CTRL``.
+* keeps ``s_axis_tready`` low until the compute domain has taken the second
+  control word after the reset. That word is loaded after the release, so the
+  first tile uses the ``CTRL`` that is current when its first beat is taken,
+  or the reset value where a fabric reset came in between.
 
 A reset of the fabric domain alone:
 
 * returns every register and ``irq`` to its reset value. The reset ``CTRL``
   reaches the compute domain with the next words, and tiles already started
   keep their settings;
-* holds ``ahb_hreadyout`` low while the fabric logic is in reset. The address
-  phase of a transfer is kept in registers outside that reset, so a transfer
-  whose address phase comes in the first cycle after ``rst_fabric_n`` rises
-  waits and then completes. Its valid flag is cleared by the pin itself, so no
-  transfer from before the reset is replayed;
+* keeps ``ahb_hreadyout`` high while ``rst_fabric_n`` is low, as AHB-Lite
+  requires during reset. The pin clears the valid flag of a transfer in its
+  data phase, so no transfer from before the reset is replayed;
+* keeps the address phase of a transfer in registers outside the reset. A
+  transfer whose address phase is sampled at the first ``clk_fabric`` edge
+  after the pin rises gets one wait state, while the fabric logic leaves
+  reset, and then completes. One sampled at the second edge gets none;
 * raises no interrupt, since the first two status words after it are a
-  baseline.
+  baseline. ``STATUS`` reads 0 until the first status word arrives, which is
+  the word that the compute domain held during the reset, with the counts from
+  about the start of the reset, and the second word, which is current, arrives
+  within two round trips of the release.
 
 Where requests meet
 -------------------
