@@ -66,7 +66,9 @@
       "+test=registers",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=transfer_fabric +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=transfer_core"
+      "+test=transfer_core",
+      "+test=control_replaced",
+      "+test=bus_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,6 +31,15 @@ DROPPED = 1 << 30
 FABRIC_TRIAL_OFFSETS = list(range(-2, 8))
 CORE_TRIAL_OFFSETS = list(range(-2, 14))
 
+# Control replaced during a compute reset: fall of the fabric reset pin in ns from the
+# rise of the compute reset pin, one trial each. Trials up to 50 ns cover the failing case
+# of release 1.4, and the later ones let the written word reach the compute domain
+# before the fabric reset.
+REPLACED_OFFSETS = list(range(-20, 81, 5))
+
+# Bus reset run: fabric resets, each after a frame error that raises irq.
+BUS_RESETS = 6
+
 # Two control words that differ in every bit, so a torn word is neither of them.
 CONTROL_A = (1, 0b01010)
 CONTROL_B = (2, 0b10101)
@@ -569,11 +578,52 @@ def run_transfer_core(rng):
     return run
 
 
+def run_control_replaced(rng):
+    tile = Tile(table_balanced(rng), samples_scene(rng))
+    taken = ctrl_word(2, tile.fitting_shift(2))
+    written = ctrl_word(1, tile.fitting_shift(1))
+    reset_control = ctrl_word(0, 0)
+    taken_values = tile.values(*ctrl_fields(taken))
+    written_values = tile.values(*ctrl_fields(written))
+    reset_values = tile.values(*ctrl_fields(reset_control))
+    if taken_values in (written_values, reset_values):
+        raise ValueError("a tile imaged with the control word taken before the reset would pass")
+    if written_values == reset_values:
+        raise ValueError("the written and the reset control word give the same pixels")
+    for name, control in (("taken", taken), ("written", written), ("reset", reset_control)):
+        describe(f"control_replaced {name}", tile, control)
+    print(f"  control_replaced: the taken word changes {sum(a != b for a, b in zip(taken_values, written_values))} "
+          f"pixels against the written word and {sum(a != b for a, b in zip(taken_values, reset_values))} "
+          f"against the reset word")
+
+    # Control entries hold, per trial, data << 16 | the written CTRL, the taken CTRL and
+    # the offset of the fabric reset.
+    plan = []
+    for _ in REPLACED_OFFSETS:
+        plan += [("reset",), ("tile", 0, written, reset_control)]
+    run = library_run("control_replaced", "compute reset with CTRL replaced during it", [tile], plan)
+    run.controls = []
+    for offset in REPLACED_OFFSETS:
+        run.controls += [written, taken, offset & 0xFFFFFFFF]
+    return run
+
+
+def run_bus_reset(rng):
+    run = Run("bus_reset", "frame errors that raise irq before each fabric reset")
+    sink = StreamSink(run)
+    for _ in range(BUS_RESETS):
+        sink.add(junk_beats(rng, 1))
+        sink.checkpoint()
+    sink.finish()
+    return run
+
+
 def main():
     runs = [
         (run_workload, 101), (run_conflicts, 102), (run_extremes, 103), (run_modes, 104),
         (run_errors, 105), (run_registers, 106), (run_resets, 107),
         (run_transfer_fabric, 108), (run_transfer_core, 109),
+        (run_control_replaced, 110), (run_bus_reset, 111),
     ]
     chosen = sys.argv[1:]
     total = 0
