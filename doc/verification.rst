@@ -10,32 +10,78 @@ status counts next to the stimulus. The bench compares every pixel bit for bit.
 Bench runs
 ----------
 
-===================  ============================================================
-Run                  What it covers
-===================  ============================================================
-``workload``         back-to-back tiles with ``s_axis_tvalid`` always high, a
-                     conflict-free table with each group of four elements in one
-                     bank, transmit residuals that differ in every event, mode and
-                     shift changed between tiles; prints ``FIGURE tile_cycles``
-                     and ``FIGURE lanes``
-``conflicts``        all 16 reads of every pixel in one bank
-``extremes``         zero, full-scale and -32768 samples, with gaps in the stream
-``modes``            modes 0 to 3 and shifts 0, 1, 19 and 31
-``errors``           misplaced tlast, tuser in mid-tile, beats before a tile start,
-                     errors in consecutive cycles, a tile cut after ten events
-``registers``        every register, W1C with set winning, ERROR responses, a bus
-                     with another slave's wait states, repeated errors after clears
-``resets``           each reset alone and both together at the minimum length and
-                     longer, from a random start state, in mid-traffic, a compute
-                     reset landing on pixel 255, bus accesses and a tile offered in
-                     the first cycle after a reset, irq after odd and even tiles
-``transfer_fabric``  a fabric reset in each cycle of a control-word transfer
-``transfer_core``    a compute reset in each cycle of a control-word transfer
-===================  ============================================================
+====================  ============================================================
+Run                   What it covers
+====================  ============================================================
+``workload``          back-to-back tiles with ``s_axis_tvalid`` always high, a
+                      conflict-free table with each group of four elements in one
+                      bank, transmit residuals that differ in every event, mode and
+                      shift changed between tiles; prints ``FIGURE tile_cycles``
+                      and ``FIGURE lanes``
+``conflicts``         all 16 reads of every pixel in one bank
+``extremes``          zero, full-scale and -32768 samples, with gaps in the stream
+``modes``             modes 0 to 3 and shifts 0, 1, 19 and 31
+``errors``            misplaced tlast, tuser in mid-tile, beats before a tile start,
+                      errors in consecutive cycles, a tile cut after ten events
+``registers``         every register, W1C with set winning, ERROR responses, a bus
+                      with another slave's wait states, repeated errors after clears
+``resets``            each reset alone and both together at the minimum length and
+                      longer, from a random start state, in mid-traffic, a compute
+                      reset landing on pixel 255, bus accesses and a tile offered in
+                      the first cycle after a reset, irq after odd and even tiles
+``transfer_fabric``   a fabric reset in each cycle of a control-word transfer
+``transfer_core``     a compute reset in each cycle of a control-word transfer
+``control_replaced``  a compute reset of 30 to 40 cycles with CTRL rewritten during
+                      it and a tile waiting from its start, and a fabric reset whose
+                      pin falls from 20 ns before to 80 ns after the compute release
+                      in steps of 5 ns, one step per trial
+``bus_reset``         six fabric resets with ``irq`` high, with the bus idle and with
+                      a read, a write or either cycle of an ERROR response in flight
+                      when the pin falls, then transfers at the first and the second
+                      edge after the release
+====================  ============================================================
 
-The nine runs take about 20 s together in Verilator under the sign-off tool.
+The eleven runs take about 13 s of simulation together in Verilator under the
+sign-off tool (its bench check on commit 6b0bf53, ``rtl_simulation_s`` 12.9).
 With three lanes the workload measures 33,635 cycles for one conflict-free tile,
 which scales to 28,174 cycles at four lanes against the goal of 29,600.
+
+The bench's AHB-Lite monitor follows every transfer. While ``rst_fabric_n`` is
+low, ``ahb_hreadyout`` must be high at both ``clk_fabric`` edges, as the AMBA
+AHB protocol specification requires of a slave in reset (section 7.1.2), and
+``ahb_hresp`` and ``ahb_hrdata`` must be 0, because the pin clears the transfer
+in flight. ``irq`` must be low for as long as the fabric domain is in reset,
+which the monitor follows through a copy of the two-stage synchroniser. A
+transfer whose address phase is taken at the first edge after the pin rises
+must get exactly one wait state, and every other OKAY transfer none. Outside a
+data phase of the block ``ahb_hreadyout`` must be high.
+
+In ``control_replaced`` the tile must use the written CTRL, or the reset value
+where the fabric reset cleared CTRL first, and never the word that the compute
+domain took before its reset. The generator checks that this word gives other
+pixels than the two allowed ones (it changes 253 and 249 of the 256). On
+a0f72b7 the 15 trials up to 50 ns used the reset value and the six after them
+the written CTRL. ``s_axis_tready`` rose 172 to 254 ns after the compute release
+where the reset value was used, and 112 to 119 ns where the written CTRL was.
+
+Both runs were also run, with this bench and these case files, on the RTL of
+release 1.4 (a992f50) in a copy outside the repository:
+
+- ``bus_reset`` fails from its start, with ``ahb_hreadyout`` low in the two
+  cycles after each release and, at each of its six resets, while the pin is
+  low.
+- ``control_replaced`` fails on the same monitor lines, and in its fifth trial
+  also on the pixels, before the bench stops at 20 errors. With a0f72b7's bus
+  slave and release 1.4's crossings it fails in ten of its 21 trials (the pin
+  falling from 0 to 35 ns and at 45 and 50 ns). ``s_axis_tready`` rose 52 to
+  97 ns after the compute release, and the tile used the word taken before the
+  reset, with pixel 0 at 21,392 where the written CTRL gives 26,096 and the
+  reset value 65,535.
+
+``LANES`` is a constant of the package, and the bench may not override
+parameters, so the sign-off runs cover three lanes only. With ``LANES`` set to
+4 in a copy, both runs pass on a0f72b7, and ``control_replaced`` fails in the
+same ten trials with release 1.4's crossings.
 
 Assertions in the RTL check that no accumulator read meets a write, that no
 sample bank is read and written in one cycle, and that the arbiter grants each
@@ -46,8 +92,9 @@ state means nothing before then.
 Mutants
 -------
 
-The sign-off mutant check passes. Six drawn mutants survive, and each was read
-against the RTL:
+The sign-off mutant check passes. On commit 6b0bf53 it caught 28 of 30 drawn
+mutants and 16 of 20 in control logic. Six drawn mutants survive, and each was
+read against the RTL:
 
 =======================================  ===========================================
 Mutant                                   Why no bench run can show it
@@ -82,14 +129,15 @@ design (``bench/inside``), whether by hierarchical names or by ``bind``, so the
 sign-off bench cannot see the holding registers.
 
 ``make check-cdc-hold`` covers the mutation instead. It builds the sign-off
-bench with a checker bound into module ``cdc`` and runs the bench's nine runs.
+bench with a checker bound into module ``cdc`` and runs every bench run.
 The checker follows the interface document (Crossings): each holding register
 keeps its word from the edge that toggles the request until the synchronised
 acknowledgement matches the request again, and is not loaded while its sender
 is in reset. A run fails on such a change, on a bench failure, or when either
 checker reports no word sent. The sign-off faults check plants the same
-mutation in every run (``tests/faults/cdc_hold_load.patch``), and each of the
-nine runs then fails with ``control holding register changed``.
+mutation in every run (``tests/faults/cdc_hold_load.patch``). Applied by hand
+to a copy of commit 6b0bf53, it failed each of the eleven runs with ``control
+holding register changed``.
 
 Own checks
 ----------
@@ -144,7 +192,7 @@ check-constraints     each SDC read without error and nothing     pixel stream o
                       unconstrained                               removed
 check-cdc-hold        both crossing holding registers stable      control holding register
                       from the sent toggle to its                 loaded while its toggle is in
-                      acknowledgement, in the nine bench runs     flight (mutant 108)
+                      acknowledgement, in every bench run         flight (mutant 108)
 check-port-boundary   one buffer on each signal port net          input buffer of
                       (antenna diodes aside), at most 40 um from  s_axis_tdata[13] moved 200 um
                       the pin, stub wire at most 10 fF and data   into the core
