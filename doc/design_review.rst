@@ -70,7 +70,8 @@ Limits, errors and mode changes
      - serious
      - The address phase is held outside the reset, and a transfer taken while
        the register file is in reset waits for it.
-     - ``resets`` (write and read in the first cycle after each reset)
+     - ``resets`` (write and read in the first cycle after each reset),
+       ``bus_reset`` (HREADYOUT through the reset, the wait state after it)
    * - L3
      - With three lanes and res(p, r) = r/4, granting the lowest elements
        leaves bank 3 alone for four cycles.
@@ -109,7 +110,8 @@ Limits, errors and mode changes
        reset.
      - minor
      - tready waits for the control word.
-     - ``resets`` (a tile offered in the first cycle after the reset)
+     - ``resets`` (a tile offered in the first cycle after the reset),
+       ``control_replaced``
 
 Budgets
 -------
@@ -186,7 +188,8 @@ Second review
      - ``s_axis_tready`` rises only after the second control word following a
        compute reset, and a request change that a sender's reset causes
        carries no word. The fabric's baseline is its first two status words.
-     - ``resets`` (CTRL written while the compute domain is in reset)
+     - ``resets`` (CTRL written while the compute domain is in reset),
+       ``control_replaced`` (a fabric reset just after the compute release)
    * - S2
      - An asynchronous reset lands just before the edge that loads the status
        holding register, which samples partly cleared counts.
