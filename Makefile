@@ -40,9 +40,11 @@ global-route:
 # pass's database becomes the fill stage of a flow variant of the round's
 # own, whose final report and GDS steps then finish it. One round closes the
 # block. A second round, make eco_2, starts from the first one's result and
-# must find nothing to change.
+# must find nothing to change. Passes stop at three: a fourth pass of r34,
+# on a block still below ECO_SETUP_FLOOR, crashed OpenROAD (signal 11 in
+# GlobalRouter::getPinGridPositions under a rebuffer move).
 ECO_ROUNDS = eco eco_2
-ECO_PASSES ?= 4
+ECO_PASSES ?= 3
 eco_source_eco = base
 eco_source_eco_2 = eco
 FINAL_STAGE = eco

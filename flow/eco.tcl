@@ -119,6 +119,105 @@ if {$latest - $earliest > $::env(ECO_SKEW_TARGET)} {
 puts [format "ECO pass %d: register skew %.3f ns at %s, %d leaves to trim" $pass [expr {$latest - $earliest}] $corner [llength $skew_trims]]
 incr misses [llength $skew_trims]
 
+# SETUP TRIMS
+# Where a register endpoint stays below ECO_SETUP_FLOOR because its launch
+# leaf routed late against its capture leaf, no cell change recovers it: the
+# lane's rotate path to phasor_q had 6.86 ns from clock to data and 0.30 ns of
+# skew against it (r34's base, -0.159 ns), and its launch leaf was one that
+# the tree step had trimmed on estimated wires. Two clock changes are made
+# for such a path, each within the skew target and each only where the
+# registers of the leaf keep ECO_SETUP_FLOOR plus the 0.2 ns that a trim
+# buffer can move them.
+# - The capture leaf gets a trim buffer, if it stays below the latest
+#   register.
+# - A launch leaf that the tree step trimmed loses that trim buffer, if its
+#   earliest register stays within ECO_SKEW_TARGET of the latest one, or
+#   else has the trim buffer upsized to sg13g2_buf_8, which takes about
+#   0.08 ns off it, if the earliest register stays within the target after
+#   0.1 ns.
+# Hold repair follows in the same pass. The paths are listed first, since
+# reading a pin's slack releases the paths found.
+proc leaf_slack {sinks direction} {
+  set worst 1e9
+  foreach sink $sinks {
+    foreach pin [[$sink getInst] getITerms] {
+      if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] eq "CLOCK"} continue
+      if {$direction eq "launch" ? ![$pin isOutputSignal] : ![$pin isInputSignal]} continue
+      set slack [get_property [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] slack_max]
+      if {$slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+proc leaf_of {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return NULL
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  set clock_pin [[$iterm getInst] findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return NULL
+  }
+  return [$clock_pin getNet]
+}
+set leaf_earliest [dict create]
+dict for {pin corners} $pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set time [expr {[dict get $corners $corner] * 1e9}]
+  if {![dict exists $leaf_earliest $net] || [dict get $leaf_earliest $net] > $time} {
+    dict set leaf_earliest $net $time
+  }
+}
+set ends {}
+foreach end [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_FLOOR) -group_path_count 200 -endpoint_path_count 1] {
+  lappend ends [list [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]]
+}
+set taken [dict create]
+foreach net $skew_trims {
+  dict set taken [$net getName] 1
+}
+set setup_trims {}
+set untrims {}
+set trim_upsizes {}
+foreach end [lsort -unique $ends] {
+  lassign $end capture launch
+  set net [leaf_of $capture]
+  if {$net ne "NULL" && [dict exists $leaf_arrival $net] && ![dict exists $taken [$net getName]]
+      && [dict get $leaf_arrival $net] + 0.2 <= $latest && [$net getFirstOutput] ne "NULL"
+      && [leaf_slack [dict get $leaf_sinks $net] launch] >= $::env(ECO_SETUP_FLOOR) + 0.2} {
+    dict set taken [$net getName] 1
+    lappend setup_trims [list [$net getName] $net]
+  }
+  set net [leaf_of $launch]
+  if {$net eq "NULL" || ![dict exists $leaf_arrival $net] || [dict exists $taken [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clk_core_trim_* [[$driver getInst] getName]]} continue
+  if {[dict exists $taken [[[[$driver getInst] findITerm A] getNet] getName]]} continue
+  set earliest_after [expr {$latest - $::env(ECO_SKEW_TARGET)}]
+  set capture_slack [leaf_slack [dict get $leaf_sinks $net] capture]
+  set cell [[[$driver getInst] getMaster] getName]
+  if {[dict get $leaf_earliest $net] - 0.2 >= $earliest_after && $capture_slack >= $::env(ECO_SETUP_FLOOR) + 0.2} {
+    dict set taken [$net getName] 1
+    lappend untrims [list [$net getName] $net]
+  } elseif {$cell ni {sg13g2_buf_8 sg13g2_buf_16} && [dict get $leaf_earliest $net] - 0.1 >= $earliest_after
+      && $capture_slack >= $::env(ECO_SETUP_FLOOR) + 0.1} {
+    dict set taken [$net getName] 1
+    lappend trim_upsizes [list [[$driver getInst] getName] sg13g2_buf_8]
+  }
+}
+set setup_trims [lmap entry [lsort -index 0 $setup_trims] {lindex $entry 1}]
+set untrims [lmap entry [lsort -index 0 $untrims] {lindex $entry 1}]
+set trim_upsizes [lsort -index 0 $trim_upsizes]
+puts "ECO pass $pass: for setup, [llength $setup_trims] capture leaves to trim, [llength $untrims] launch leaves to untrim and [llength $trim_upsizes] launch trims to upsize"
+incr misses [expr {[llength $setup_trims] + [llength $untrims] + [llength $trim_upsizes]}]
+lappend skew_trims {*}$setup_trims
+
 # CLOCK NET DRIVE
 # The specification sizes every clock net for 150 ps at the slow corner. Nets
 # that detour round the accumulator pair route at up to twice the length that
@@ -204,7 +303,7 @@ if {$misses > 0} {
   puts "ECO pass $pass: hold delay cells at single pins: $added"
 
   # CLOCK DRIVE
-  foreach entry $clock_upsizes {
+  foreach entry [concat $clock_upsizes $trim_upsizes] {
     lassign $entry name cell
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
   }
@@ -228,7 +327,21 @@ if {$misses > 0} {
     [$buffer findITerm X] connect $leaf
     incr trimmed
   }
-  puts "ECO pass $pass: trim buffers added for skew: $trimmed"
+  puts "ECO pass $pass: trim buffers added for skew and setup: $trimmed"
+
+  # UNTRIM
+  foreach net $untrims {
+    set buffer [[$net getFirstOutput] getInst]
+    set source [[$buffer findITerm A] getNet]
+    foreach sink [$net getITerms] {
+      if {[$sink getInst] eq $buffer} continue
+      $sink disconnect
+      $sink connect $source
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  puts "ECO pass $pass: tree-step trims removed for setup: [llength $untrims]"
 
   # REPAIR
   set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
