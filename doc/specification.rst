@@ -1256,4 +1256,24 @@ The ECO repairs only a block that misses a limit, so the margins decide how far
 a pass repairs and never start one. Setup below ``ECO_SETUP_FLOOR`` and hold
 below ``ECO_HOLD_FLOOR`` at any corner count as misses, so that a release
 keeps the margins of the one before it. A pass that routed within its margin
-leaves the next pass nothing to change.
+leaves the next pass nothing to change. A round stops after three passes,
+because a fourth pass crashed OpenROAD in a rebuffer move (r34).
+
+Some register paths can't be repaired by cells. The lanes' rotate path to
+``phasor_q`` takes 6.86 ns from clock to data in cells that the kit offers in
+one or two sizes, and on r34's base its launch leaf, trimmed at the tree step
+on estimated wires, routed among the latest registers, so the 5% derate on the
+two long branches below the root left 0.30 ns of skew against the path and
+-0.159 ns of slack. For each register endpoint below ``ECO_SETUP_FLOOR`` a pass
+therefore also changes the clock, within the skew target:
+
+* the capture leaf gets a trim buffer, where its registers stay below the
+  latest one after 0.2 ns;
+* the launch leaf loses the tree step's trim buffer, where its earliest
+  register stays within ``ECO_SKEW_TARGET`` of the latest one after 0.2 ns, or
+  else has that buffer upsized to ``sg13g2_buf_8`` (about 0.08 ns), where it
+  stays within the target after 0.1 ns.
+
+Either change is made only where the leaf's registers keep
+``ECO_SETUP_FLOOR`` plus the move on their other side, and the pass's hold
+repair follows.
