@@ -459,8 +459,9 @@ Clocks and resets
 
 ``clk_core`` (7.5 ns) and ``clk_fabric`` (20 ns) are asynchronous. In mode
 ``shift`` both run at 40 ns. Every register is a scan flop on the rising edge.
-The figures in this section are from the final database of run r32 with
-sign-off's extraction, mode ``func``, with the constraints' ``sg13g2_buf_4``
+Unless another run is named, the figures in this section are from the final
+database of run r35 with sign-off's extraction, in mode ``func``, with the
+constraints' ``sg13g2_buf_4``
 driving the clock pins and no derates (``views/howrah_pci_insertion.rpt``),
 which is how sign-off measures the mean arrival. The integration notes give
 the same insertion counted from the clock pins without a driver.
@@ -543,17 +544,20 @@ The tree is now sized from the loads it drives, as follows.
   the full clock rate (run r31). The target is below the 0.3 ns budget, since
   the spread grows once the block is routed (0.192 ns at the tree and 0.272 ns
   routed on release 1.2).
-* Power. On the workload the tree, its trims and gates take 8.80 mW on r32,
-  within the target of 10.0 mW (8.64 mW on release 1.3 and 18.68 mW on
-  release 1.2; runs/power_breakdown_r32.txt). The tree step delayed 19
-  subtrees and trimmed 122 leaves, whose cells take 0.29 mW. The earlier
+* Power. On the workload the tree, its trims and gates took 8.80 mW on r32
+  (release 1.4), within the target of 10.0 mW (8.64 mW on release 1.3 and
+  18.68 mW on release 1.2; runs/power_breakdown_r32.txt). Its tree step
+  delayed 19 subtrees and trimmed 122 leaves, whose cells took 0.29 mW. The
+  breakdown was not made on r35, since it reads the inputs of sign-off's
+  power step, which was not run there. The earlier
   candidate of release 1.4, which delayed only clock gates as a whole and
   gave every trim an ``sg13g2_buf_4``, trimmed 472 leaves for 2.85 mW and
   drew 10.49 mW (run r31, runs/power_breakdown_r30.txt). The leaf moves and
   cuts cost power in the tree builder's buffers, whose leaves now drive
   their registers themselves (6.77 mW against 6.27 mW on release 1.3), and
-  buy slew: routed, the worst clock pin reaches 91.4 ps at the typical
-  corner (139.9 ps on release 1.3).
+  buy slew: routed, the worst clock pin reaches 92.5 ps at the typical
+  corner on r35 (``make clock-nets``, 144.8 ps at the slow corner), against
+  91.4 ps on r32 and 139.9 ps on release 1.3.
 
 The trees as built (run r24, cells from the port to a sink):
 
@@ -586,25 +590,29 @@ The trees as built (run r24, cells from the port to a sink):
      - 4, all ``sg13g2_buf_8``: the port's buffer, the tree builder's root,
        one of two fanout-split buffers and one of 16 leaves
 
-The table is release 1.3's. On release 1.4 the tree step also moved 72 leaf
-buffers, cut 48 leaves with 71 clones, upsized 75 tree buffers, delayed 19
-subtrees and trimmed 122 leaves (run r32), and runs/power_breakdown_r32.txt
-lists the tree's cells by type and level. Before routing the trim left 0.180
-ns at the slow corner, on estimated wires. Routed, the spread grew to 0.295
-ns, and the ECO upsized ten tree buffers whose nets reached a sink at more
-than 145 ps and trimmed four leaves (Skew budget).
+The table is release 1.3's. Since release 1.4 the tree step also moves leaf
+buffers, cuts wide leaves, upsizes tree buffers, delays subtrees and trims
+leaves. On r35, whose tree step is that of r34's base, it moved 62 leaf
+buffers, cut 38 leaves with 59 clones (29 were left whole for want of fanout
+above them), upsized 70 tree buffers, delayed 8 subtrees (one of them at a
+clock gate) and trimmed 122 leaves, against 72, 48 with 71 clones, 75, 19 and
+122 on r32 (runs/power_breakdown_r32.txt lists r32's tree cells by type and
+level). Before routing the trim left 0.182 ns at the slow corner, on
+estimated wires (0.180 ns on r32). Routed, the spread grew to 0.349 ns (0.295
+ns on r32), and the ECO upsized six tree buffers whose nets reached a sink at
+more than 145 ps and trimmed 129 leaves (Skew budget).
 
-Insertion delay at the registers (ns, run r32):
+Insertion delay at the registers (ns, run r35):
 
 ==============  ========  =====================================  ==========
 Clock           Corner    Minimum, mean, maximum                 Spread
 ==============  ========  =====================================  ==========
-``clk_core``    slow      1.964, 2.084, 2.191                    0.227
-``clk_core``    typical   1.229, 1.312, 1.407                    0.178
-``clk_core``    fast      0.814, 0.880, 0.971                    0.157
-``clk_fabric``  slow      0.536, 0.547, 0.556                    0.020
-``clk_fabric``  typical   0.335, 0.342, 0.348                    0.013
-``clk_fabric``  fast      0.225, 0.230, 0.234                    0.009
+``clk_core``    slow      2.120, 2.190, 2.343                    0.223
+``clk_core``    typical   1.324, 1.377, 1.462                    0.138
+``clk_core``    fast      0.856, 0.923, 1.003                    0.147
+``clk_fabric``  slow      0.536, 0.543, 0.549                    0.013
+``clk_fabric``  typical   0.335, 0.340, 0.344                    0.009
+``clk_fabric``  fast      0.225, 0.228, 0.231                    0.006
 ==============  ========  =====================================  ==========
 
 Clock gates are not counted as sinks, and the SRAM pins are given in Memories.
@@ -667,13 +675,39 @@ nets by clones moved 90 tree buffers off the tree builder's branch points and
 made the latest register 0.26 ns later (trial x10), and the global routes
 read the spread at 0.474 ns where routing gave 0.315 ns (trial x5). The ECO
 therefore upsizes the tree buffers of those nets (``ECO_CLOCK_SLEW``) and
-trims what is left on the extracted wires. On r32 the tree step left 0.180
-ns, routing took it to 0.295 ns, and the ECO upsized ten tree buffers and
-trimmed four leaves for 0.227 ns at the slow corner (0.178 ns typical, 0.157
-ns fast). The routing decides how much the ECO trims: trial y3, with r32's
-tree step on r31's placement, routed to 0.322 ns and took 44 trims, and r29
-routed to 0.343 ns and took 144. The ``clk_core`` registers on port paths
-lay within 0.077 ns of the mean (sign-off's port_skew_ns).
+trims what is left on the extracted wires.
+
+On r35 the tree step (that of r34's base) left 0.182 ns, and routing took the
+spread to 0.349 ns. The ECO's first pass upsized six tree buffers whose nets
+reached a sink at 155 to 265 ps and trimmed 121 leaves for skew. For the
+register paths below ``ECO_SETUP_FLOOR`` it also trimmed seven capture leaves
+and upsized one launch leaf's trim buffer to ``sg13g2_buf_8``, and it removed
+no trim of the tree step. The second pass trimmed one more capture leaf, and
+the third added one hold delay cell and changed no clock cell. The final
+spread is 0.223 ns at the slow corner (0.138 ns typical, 0.147 ns fast), and
+``make check-clock-skew`` reads 0.224 ns slow and 0.147 ns fast against its
+limit of 0.300 ns. On r32 routing gave 0.295 ns, and the ECO upsized ten tree
+buffers and trimmed four leaves for 0.227 ns. The routing decides how much
+the ECO trims: trial y3, with r32's tree step on r31's placement, routed to
+0.322 ns and took 44 trims, r29 routed to 0.343 ns and took 144, and r35
+routed to 0.349 ns and took 121.
+
+The ECO's own report (``6_0_eco.rpt``) gives the setup and hold that these
+changes bought, at the slow corner for setup and the fast corner for hold:
+
+==========================  ===============  ==========  ==========
+Database (r35)              Setup (ns)       TNS (ns)    Hold (ns)
+==========================  ===============  ==========  ==========
+base, extracted             -0.571           -6.563      +0.013
+pass 1, routed              -0.042           -0.225      +0.067
+pass 2, routed              +0.110           0           +0.079
+pass 3, routed (final)      +0.108           0           +0.082
+==========================  ===============  ==========  ==========
+
+Sign-off's own reading on r35 agrees: setup +0.108 ns at the slow corner,
+hold +0.082 ns at the fast corner, a register spread of 0.224 ns, and the
+``clk_core`` registers on port paths within 0.074 ns of the mean
+(port_skew_ns, 0.077 ns on r32).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -878,9 +912,10 @@ extraction and holds every port to these bounds:
 * A data, reset or control input loads its driver with at most 20 fF: the
   buffer's 3.46 fF, the diode's 1.12 fF and the stub.
 
-On run r32 the worst buffer lies 34.7 um from its pin (``s_axis_tdata[60]``),
-the worst stub carries 7.9 fF and the worst input loads 12.6 fF
-(``s_axis_tdata[32]``), and every output's stub is at most 6.1 fF.
+On run r35 the worst buffer lies 33.9 um from its pin (``s_axis_tdata[9]``),
+the worst stub carries 7.1 fF and the worst input loads 11.8 fF
+(``s_axis_tdata[43]``), and every output's stub is at most 5.1 fF
+(``ahb_hrdata[16]``). On r32 these were 34.7 um, 7.9 fF, 12.6 fF and 6.1 fF.
 
 Power grid
 ----------
@@ -1138,25 +1173,27 @@ Cells that synthesis or the flow left without a hierarchical name are counted
 in the distances but not in the naming. Sites added for a far cell take that
 cell's region, and those added for an SRAM pin count as unnamed. The
 accumulator pair's own logic lies in squares that the output stage holds
-most of. The final database of run r32 holds 115 sites, 1,840 cells and
-32,133 um2 (5.3% of the cell area), and the farthest logic cell lies 144.60
-um from the nearest inverter (``g_lane[0].u_norm_lane/_4164_``). No site is
-named after the stream input on r32: its cells lie in squares that cells
-without a hierarchical name hold most of, and every one of them has a spare
-of each kind within the 150 um, as the report shows for every logic cell
-(r31 had one such site):
+most of. The final database of run r35 holds 117 sites, 1,872 cells and
+32,692 um2, against 583,025 um2 of the other cells that are not decap or fill
+(``make decap-report``). The farthest logic cell lies 137.22 um from the
+nearest inverter (``_08181_``, without a hierarchical name). Release 1.4 had
+115 sites, 1,840 cells and 32,133 um2, with its farthest cell 144.60 um from an
+inverter (r32). No site is named after the stream input on r35: its cells lie
+in squares that cells without a hierarchical name hold most of, and every one
+of them has a spare of each kind within the 150 um, as the report shows for
+every logic cell (r31 had one such site):
 
 =====================================  =============
 Region                                 Sites
 =====================================  =============
-lanes 0, 1 and 2                       13, 13 and 15
-sum tree                               3
-crossbar and issue                     9
-output stage                           26
+lanes 0, 1 and 2                       20, 12 and 13
+sum tree                               4
+crossbar and issue                     5
+output stage                           28
 stream input                           0
 bus, crossing and reset                2
-no hierarchical name in the majority   34
-total                                  115
+no hierarchical name in the majority   33
+total                                  117
 =====================================  =============
 
 Pins
@@ -1206,9 +1243,10 @@ does by default. We share them:
   global placement, keeps one tie cell for each group at its median and
   deletes the rest. The spares' tie cells follow the same rule.
 
-The synthesised netlist of this release has 4,207 constant pins. After the
-sharing on r32, 846 tie cells hold them (123 low, 723 high), and the 3,361
-deleted cells (24,393 um2) leave their row sites to the decap.
+The synthesised netlist of r35's base (run r34) has 4,209 constant pins.
+After the sharing, 864 tie cells hold them (124 low, 740 high), and the 3,345
+deleted cells (24,277 um2) leave their row sites to the decap. Release 1.4
+had 4,207 pins and kept 846 tie cells (r32).
 
 Repair and ECO margins
 ----------------------
