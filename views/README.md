@@ -1,15 +1,15 @@
 # Committed hand-off views
 
 These files are generated, and none is edited by hand. They were written by
-run r32, `make signoff` of commit 4ebee55, the release 1.4 build with
-sign-off's record. Run r33, the clean build of the same commit, rebuilt every
-one of them byte for byte. Sign-off's rebuilt check failed on r32, since that
-commit still carried the Liberty models and spare list of release 1.4's first
-candidate (run r30), which these files replace. A release built from
-this commit or a later one must rebuild them within sign-off's tolerance
-(Liberty figures within 1% or 0.5 ps), which sign-off's rebuilt check holds it
-to. `make views` writes the same files, with the GDS, netlist, SPEF and SDC
-that are not committed, under build/views/.
+run r35, the ECO of commit ec89c0b on the base database of run r34 (commit
+a0f72b7, whose RTL and flow up to the ECO are those of ec89c0b), followed by
+`make final-parasitics` and `make views`. They replace the views of release
+1.4, which runs r32 and r33 wrote from commit 4ebee55. Run r36, the clean
+build of ec89c0b, had not finished when they were committed. A build of this
+commit or a later one must rebuild them within sign-off's tolerance (Liberty
+figures within 1% or 0.5 ps), which sign-off's rebuilt check holds it to.
+`make views` writes the same files, with the GDS, netlist, SPEF and SDC that
+are not committed, under build/views/.
 
 | File | Generator |
 |---|---|
