@@ -67,3 +67,7 @@ r32,4ebee55,3,make signoff NUM_CORES=7 SIGNOFF_ARGS=--record,0.139 (sign-off),0.
 r33,"4ebee55, then a992f50",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_4.rst)",0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF PASS: 32 checks, rebuilt and record included; every own check passed; final database byte-equal to r32's; release 1.4"
 r33-release,a992f50 (r33's build),3,make release on r33's build (about 16 min),0.139 (sign-off),0.000 (sign-off),0.084 (sign-off),0,0,"607,946","SIGNOFF PASS: faults 17 of 17; release 1.4 cut"
 r33-density,a992f50 (r33's GDS),3,the kit's density rules alone on the final GDS (150 s),,,,,,,"Activ 37.17%, Metal1 37.84%, Metal2 to Metal5 14.14 to 18.47%, TopMetal1 7.68%; 38 markers, the same rules as on releases 1.2 and 1.3 (runs/r33_density_probe.rst)"
+r34,a0f72b7,3,make signoff NUM_CORES=7 (the mended resets; the ECO's fourth pass crashed OpenROAD),-0.110 (ECO pass 3 routed),-0.768 (ECO),0.254 (ECO),0,,,"routed base -0.571 ns at sign-off's extraction, spread 0.349 ns; the rotate path to phasor_q stayed below zero in three passes; no final database (runs/release_1_5.rst)"
+r34-size,bf53de0 with r34's synthesis,3,signoff run --only lock and size,,,,,,,"both pass at the locked 31,000 cells: 32,789 cells against at most 46,500, 34,501 synthesised"
+t1,trial clone on r34's base with capture trims alone,3,ECO pass 1 (stopped while routing),-0.042 (ECO estimate),,,,,,"the launch side left alone; led to the launch trim upsize of ec89c0b"
+r35,ec89c0b on r34's base,3,"ECO, make final-parasitics, make views, make signoff-run SIGNOFF_ARGS=--record, NUM_CORES=7",0.108 (sign-off),0.000 (sign-off),0.082 (sign-off),0,0,"615,720","SIGNOFF FAIL on rebuilt alone (release 1.4's views), 29 passed, faults 11 of 11; every own check passed; 41.82 mW, clock network 9.04 mW; views and runs/signoff.csv committed in cd396d4"
