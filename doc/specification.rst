@@ -544,20 +544,18 @@ The tree is now sized from the loads it drives, as follows.
   the full clock rate (run r31). The target is below the 0.3 ns budget, since
   the spread grows once the block is routed (0.192 ns at the tree and 0.272 ns
   routed on release 1.2).
-* Power. On the workload the tree, its trims and gates took 8.80 mW on r32
-  (release 1.4), within the target of 10.0 mW (8.64 mW on release 1.3 and
-  18.68 mW on release 1.2; runs/power_breakdown_r32.txt). Its tree step
-  delayed 19 subtrees and trimmed 122 leaves, whose cells took 0.29 mW. The
-  breakdown was not made on r35, since it reads the inputs of sign-off's
-  power step, which was not run there. The earlier
-  candidate of release 1.4, which delayed only clock gates as a whole and
-  gave every trim an ``sg13g2_buf_4``, trimmed 472 leaves for 2.85 mW and
-  drew 10.49 mW (run r31, runs/power_breakdown_r30.txt). The leaf moves and
-  cuts cost power in the tree builder's buffers, whose leaves now drive
-  their registers themselves (6.77 mW against 6.27 mW on release 1.3), and
-  buy slew: routed, the worst clock pin reaches 92.5 ps at the typical
-  corner on r35 (``make clock-nets``, 144.8 ps at the slow corner), against
-  91.4 ps on r32 and 139.9 ps on release 1.3.
+* Power. On the workload the tree, its trims and gates take 9.04 mW on r35,
+  within the target of 10.0 mW (runs/power_breakdown_r35.txt). Its tree step
+  delayed 8 subtrees and trimmed 122 leaves, whose cells take 0.41 mW, and
+  the cells that the ECO adds to the clock, its 129 trims among them, take
+  0.90 mW with the other clock cells. Release 1.4's first candidate, which
+  delayed only clock gates as a whole and gave every trim an
+  ``sg13g2_buf_4``, trimmed 472 leaves for 2.85 mW and drew 10.49 mW (run
+  r31, runs/power_breakdown_r30.txt). The leaf moves and cuts cost power in
+  the tree builder's buffers, whose leaves drive their registers themselves
+  (6.22 mW), and buy slew: routed, the worst clock pin reaches 92.5 ps at the
+  typical corner on r35 (``make clock-nets``, 144.8 ps at the slow corner),
+  against 139.9 ps on release 1.3.
 
 The trees as built (run r24, cells from the port to a sink):
 
@@ -595,12 +593,11 @@ buffers, cuts wide leaves, upsizes tree buffers, delays subtrees and trims
 leaves. On r35, whose tree step is that of r34's base, it moved 62 leaf
 buffers, cut 38 leaves with 59 clones (29 were left whole for want of fanout
 above them), upsized 70 tree buffers, delayed 8 subtrees (one of them at a
-clock gate) and trimmed 122 leaves, against 72, 48 with 71 clones, 75, 19 and
-122 on r32 (runs/power_breakdown_r32.txt lists r32's tree cells by type and
-level). Before routing the trim left 0.182 ns at the slow corner, on
-estimated wires (0.180 ns on r32). Routed, the spread grew to 0.349 ns (0.295
-ns on r32), and the ECO upsized six tree buffers whose nets reached a sink at
-more than 145 ps and trimmed 129 leaves (Skew budget).
+clock gate) and trimmed 122 leaves (runs/power_breakdown_r35.txt lists the
+tree cells by type and level). Before routing the trim left 0.182 ns at the
+slow corner, on estimated wires. Routed, the spread grew to 0.349 ns, and
+the ECO upsized six tree buffers whose nets reached a sink at more than 145
+ps and trimmed 129 leaves (Skew budget).
 
 Insertion delay at the registers (ns, run r35):
 
