@@ -5,7 +5,8 @@ Howrah-PCI is delivered as one flat hard macro, 1947.36 x 986.58 um, with its
 eight SRAMs inside. These notes give what the chip top needs to place it, feed
 it, clock it, time it and test it. Every figure names the run it comes from.
 
-This build replaces release 1.4 (commit a992f50, runs r32 and r33). Its RTL
+This is release 1.5 (commit cd396d4), which replaces release 1.4 (commit
+a992f50, runs r32 and r33). Its RTL
 changes what two ports do around a reset, as the interface document gives
 (Resets), and each crossing's holding register carries one more bit. Its ECO
 also changes the clock of register paths that stay below the setup floor
@@ -13,8 +14,9 @@ also changes the clock of register paths that stay below the setup floor
 on the base database of run r34 (commit a0f72b7, whose RTL and flow up to the
 ECO are those of ec89c0b), followed by ``make final-parasitics`` and ``make
 views``, and the figures below are read from r35's build unless another run
-is named. Run r36, the clean build of ec89c0b, had not finished when they were
-read. The outline, the pin ranges, the supply straps and the port budgets are
+is named. Run r36, the clean build of ec89c0b, rebuilt r35's final database
+and views byte for byte and gave SIGNOFF PASS on cd396d4
+(runs/release_1_5.rst). The outline, the pin ranges, the supply straps and the port budgets are
 those of releases 1.3 and 1.4. Release 1.4 (runs/release_1_4.rst) added the
 spare cells in the base layers, so that a later change of function can be made
 in the metal and via layers alone (specification, Spare cells), the shared tie
@@ -547,16 +549,16 @@ decap-report``, ``make check-scan-shift``, ``make check-port-boundary``,
 with ``scripts/port_loads.py``, counted the diodes and tie cells by name in
 OpenROAD, and compared the views with those of release 1.4. Each of these
 checks passed. Sign-off ran on that copy only with ``--only``, and its
-routing, antenna, clocks and slack checks passed. The whole sign-off run of
-the new build, with its bench, equivalence, DRC, LVS, power, IR and faults,
-and its release bars, are still to come, as is the end of r36.
-
-Run r32 is ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` of the flow
-commit 4ebee55 in a fresh clone with an empty build folder, and run r33 the
-clean build of the same commit. Their final databases are equal byte for
-byte. Sign-off on r32 passed 30 checks, the planted faults 11 of 11 among
-them, and failed the rebuilt check alone, because commit 4ebee55 still carried
-the earlier candidate's Liberty models and spare list.
+routing, antenna, clocks and slack checks passed. The whole sign-off run
+followed: ``make signoff-run SIGNOFF_ARGS=--record`` on r35 failed the
+rebuilt check alone, since the views then committed were release 1.4's, and
+passed 29 checks, the planted faults 11 of 11 among them, with every own
+check passing. Commit cd396d4 adds r35's views and recorded figures.
+Run r35-release, ``make release`` on r35's build at cd396d4, gave SIGNOFF
+PASS with 17 of 17 faults caught. Run r36, the clean build of ec89c0b, came
+out byte-equal to r35 (GDS and SPEF apart from their time stamps) and gave
+SIGNOFF PASS on cd396d4 with every own check passing (release 1.5;
+runs/release_1_5.rst).
 
 Sign-off on r10 failed its grid, routing and DRC checks (causes in its run
 record). Run r11, the clean build of 3644c4b with those fixed, gave SIGNOFF

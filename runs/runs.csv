@@ -71,3 +71,5 @@ r34,a0f72b7,3,make signoff NUM_CORES=7 (the mended resets; the ECO's fourth pass
 r34-size,bf53de0 with r34's synthesis,3,signoff run --only lock and size,,,,,,,"both pass at the locked 31,000 cells: 32,789 cells against at most 46,500, 34,501 synthesised"
 t1,trial clone on r34's base with capture trims alone,3,ECO pass 1 (stopped while routing),-0.042 (ECO estimate),,,,,,"the launch side left alone; led to the launch trim upsize of ec89c0b"
 r35,ec89c0b on r34's base,3,"ECO, make final-parasitics, make views, make signoff-run SIGNOFF_ARGS=--record, NUM_CORES=7",0.108 (sign-off),0.000 (sign-off),0.082 (sign-off),0,0,"615,720","SIGNOFF FAIL on rebuilt alone (release 1.4's views), 29 passed, faults 11 of 11; every own check passed; 41.82 mW, clock network 9.04 mW; views and runs/signoff.csv committed in cd396d4"
+r35-release,cd396d4 (r35's build),3,make release on r35's build (about 27 min),0.108 (sign-off),0.000 (sign-off),0.082 (sign-off),0,0,"615,720","SIGNOFF PASS: 31 checks, faults 17 of 17; release 1.5 cut"
+r36,"ec89c0b, then cd396d4",3,"make signoff's steps without --record, NUM_CORES=7, in a fresh clone (runs/release_1_5.rst)",0.108 (sign-off),0.000 (sign-off),0.082 (sign-off),0,0,"615,720","SIGNOFF PASS: 31 checks, rebuilt and record included; every own check passed; base byte-equal to r34's, final database and views byte-equal to r35's; release 1.5"

@@ -5,7 +5,7 @@ run r35, the ECO of commit ec89c0b on the base database of run r34 (commit
 a0f72b7, whose RTL and flow up to the ECO are those of ec89c0b), followed by
 `make final-parasitics` and `make views`. They replace the views of release
 1.4, which runs r32 and r33 wrote from commit 4ebee55. Run r36, the clean
-build of ec89c0b, had not finished when they were committed. A build of this
+build of ec89c0b, rebuilt them byte for byte. A build of this
 commit or a later one must rebuild them within sign-off's tolerance (Liberty
 figures within 1% or 0.5 ps), which sign-off's rebuilt check holds it to.
 `make views` writes the same files, with the GDS, netlist, SPEF and SDC that
